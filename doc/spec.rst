@@ -1,0 +1,319 @@
+=============================================
+Qatar-JDU job dispatcher: specification
+=============================================
+
+Qatar-JDU is the job dispatcher of a network processor with inline crypto and
+compression. It takes one job per cycle from the packet front end, keeps the
+order of each flow, and issues engine stages to 16 engine lanes. It is closed
+in ASAP7 at 900 MHz at the slow corner, on the 64x64 two-port SRAM of the new
+memory release. The ports, word formats, registers and the outcome of every
+meeting of requests are given in the interface document (``doc/interface.rst``);
+this document gives the design behind them.
+
+1 Rebank
+========
+
+The design was planned around a two-port 128x64 SRAM, which the new memory
+release withdraws. Every memory is now the kit's ``fakeregfile_64x64`` (one
+read port, one write port, 64 rows of 64 bits). The table below compares the
+two organisations.
+
+================== ============================ ===============================
+Table              On 128x64 (withdrawn)        On 64x64
+================== ============================ ===============================
+Flow state, slice  2 macros, one per way        4 macros, each way spans two
+                                                banks selected by set bit 6
+Chain table, top   4 macros                     8 macros, bank = handle 8:6
+Macros in all      12                           24
+================== ============================ ===============================
+
+The read cycle of the flow-state table now carries a bank select ahead of the
+tag compare. The SRAM set is built by script (``sram/build_sram_set.tcl``) from
+the installed kit into the build folder. It offers only the 64x64 shape, with
+the project's own behavioural model (``sram/fakeregfile_64x64.v``), which has
+the LEF's pins. The 128x64 shape is not offered, so synthesis and linking fail
+on any instance of it, and the script also fails when a netlist names it.
+
+2 Levels, clocks and modes
+==========================
+
+The design has two levels. Their names are fixed by the specification's
+limits.
+
+================ ======================= ======================================
+Item             Name                    Value
+================ ======================= ======================================
+Top level        ``jdu_top``             own logic and 8 SRAM macros
+Partition        ``jdu_slice``           4 instances ``u_slice0`` to
+                                         ``u_slice3``, 4 SRAM macros each
+Core clock       ``core_clk``            1.111 ns in ``func``, 10 ns in
+                                         ``shift``
+APB clock        ``apb_pclk``            10 ns, asynchronous to ``core_clk``
+Resets           ``core_rst_n``,         active low, asynchronous inputs
+                 ``apb_presetn``
+Modes            ``func``, ``shift``     ``shift`` holds ``scan_en`` at 1
+================ ======================= ======================================
+
+Each domain has one reset synchronizer (``jdu_reset_sync``). Its first
+flip-flop has an asynchronous clear and only captures the reset. Two plain
+flip-flops follow, and their output is the domain's reset, so both edges of
+the reset are synchronous to the domain's clock. Every other flip-flop has a
+synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
+The synchronizers are kept out of the scan chains.
+
+3 Units
+=======
+
+The units are listed below with their planned cell counts (synthesized
+logic). Placement adds hold buffers at the SRAM inputs and repair buffers,
+planned at about 2,000 cells at the top and 2,500 in each slice.
+
+======= ===================== ================================================ =======
+Level   Unit                  Function                                         Cells
+======= ===================== ================================================ =======
+top     ``jdu_ingress``       ingress skid, hash, handle pools, chain table    3,000
+                              write, job dispatch with slice credits
+top     ``jdu_chain_table``   8 SRAM wrappers, bank decode by handle bits 8:6  600
+top     ``jdu_cpl_path``      16 completion skids, group stage, four           4,500
+                              completion pipelines, retire results, host port
+top     ``jdu_lane_xbar``     per-lane arbiters with slice mirrors, OR merge,  4,300
+                              16 lane FIFOs
+top     ``jdu_regs``          APB registers and the crossing to the core       600
+slice   ``jdu_slice_in``      job FIFO (8 entries, replay pointer) and         2,000
+                              completion FIFO (6 entries), credits
+slice   ``jdu_flow_pipe``     stages S0 to S3, bypass, slots, lane choice,     4,500
+                              table clear after reset
+slice   ``jdu_lane_queues``   16 queues of ``QUEUE_DEPTH`` words, head         15,000
+                              outputs
+======= ===================== ================================================ =======
+
+SRAMs, clock gates and synchronizers stand behind wrappers
+(``jdu_sram_64x64``, ``jdu_clock_gate``, ``jdu_reset_sync``,
+``jdu_bit_sync``). ``QUEUE_DEPTH`` in ``jdu_pkg`` is the sizing parameter. It is
+planned at 6 and may be set from 4 to 8; one step changes a slice by about
+2,500 cells.
+
+4 Job flow
+==========
+
+A job is handled in the steps below.
+
+1. The ingress hashes the flow tag to a slice and a set (interface, section
+   3.1), takes a free handle from that slice's pool of 128, writes the chain
+   table row, and sends a JOB operation to the slice.
+2. The slice reads the set, finds or allocates the flow, binds a lane if the
+   flow has nothing in flight, counts the job in flight, takes the next
+   sequence number, and writes stage 0 into the queue of the bound lane.
+3. The lane crossbar moves queued words to the lanes (section 6.4).
+4. The completion pipeline of the handle's slice reads the chain table row.
+   If the status is good and a further stage exists, it sends a NEXT
+   operation, which queues that stage for the same lane. Otherwise it sends a
+   RETIRE operation. The slice checks the flow entry and returns an accept or
+   reject result for each RETIRE. Only an accepted RETIRE frees the handle and
+   gives a host completion.
+
+Handles are allocated from the pool of the job's slice (handle bits 8:7), so
+the slice of a completion is known from its tag, and each slice has its own
+completion pipeline fed from chain table banks ``2s`` and ``2s+1``. A
+pipeline's load is bounded by its slice's rate of one operation per cycle, so
+the four pipelines sustain the peak for any mix of chain lengths. Completions
+of one flow come from one lane, go through one pipeline in arrival order and
+reach the slice in that order.
+
+5 Slice
+=======
+
+5.1 Ports
+---------
+
+The partition's ports are listed below. All are in the ``core_clk`` domain.
+Inputs go straight into a register at the partition boundary, and outputs
+come straight from a register.
+
+=============== ==== ===== ====================================================
+Port            Dir  Width Function
+=============== ==== ===== ====================================================
+core_clk        in   1     core clock
+core_rst_n      in   1     synchronous reset from the top, active low
+scan_en         in   1     scan shift enable
+scan_in         in   2     scan chain inputs
+scan_out        out  2     scan chain outputs
+lane_enable     in   16    lanes that may be bound (``LANE_APPLIED``)
+job_valid       in   1     a JOB operation
+job_op          in   64    ``job_op_t``: flow, set, handle, last, op
+job_credit      out  1     one job FIFO entry freed
+cpl_valid       in   1     a NEXT or RETIRE operation
+cpl_op          in   53    ``cpl_op_t``
+cpl_credit      out  1     one completion FIFO entry freed
+retire_valid    out  1     result of a RETIRE
+retire_result   out  42    ``retire_result_t``: accept, handle, host word
+lane_enqueue    out  16    one word was queued for lane L
+lane_grant      in   16    the top grants lane L to this slice
+lane_head       out  512   the granted word for lane L, else zero
+lane_held       out  16    the slice holds a slot on lane L
+clear_done      out  1     the flow-state table is cleared
+reject          out  1     a completion was rejected
+=============== ==== ===== ====================================================
+
+5.2 Input FIFOs
+---------------
+
+The job FIFO has 8 entries. Stage S0 reads at a read pointer, and an entry is
+freed only when its operation commits in S2, when ``job_credit`` pulses. A
+JOB that cannot commit is replayed: the read pointer returns to the oldest
+entry not yet committed, and every younger JOB in S0 and S1 is cancelled. The
+completion FIFO has 6 entries and takes one operation per cycle.
+``cpl_credit`` pulses when S0 takes an entry. The top starts with 8 and 6
+credits.
+
+5.3 Flow-state pipeline
+-----------------------
+
+Each slice runs one read-modify-write per cycle in four stages.
+
+======= =======================================================================
+Stage   Work
+======= =======================================================================
+S0      Choose the completion FIFO head if there is one, else the job at the
+        read pointer. Read the set from both ways; set bit 6 selects the bank,
+        so two of the four macros are read.
+S1      Bank select on both ways, compare the flow tag with both ways' tags.
+        Compare the set with the operations in S2, S3 and the first write
+        history register, and the flow tag with the tags that JOB operations
+        among them write.
+S2      Forward the newest value of each way with its tag match, then decide
+        hit or victim, update the count and sequence number, choose and check
+        the lane, and reserve or release the slot. A JOB that cannot commit
+        is replayed.
+S3      Write the entry to one macro and the issue word to the lane queue;
+        pulse ``lane_enqueue``; send the retire result.
+======= =======================================================================
+
+A value written from S3 reaches a read issued four cycles after the writer's
+S0, so the loop depth is 4. By the dependency-distance count of A. A.
+Belyaev's study of DSP core performance against instruction pipeline depth
+(section II), an operation on the same set at distance
+1, 2 or 3 would stall for 3, 2 or 1 cycles. The bypass serves all three
+distances, from S3 and the two write history registers H1 and H2, so
+back-to-back operations on one flow never stall. Only JOB operations change a
+tag or a valid bit, so the tag match of a forwarded way is the compare made in
+S1 against the newest JOB that wrote that way. A read and a write of one row
+in the same cycle return an unknown value in the SRAM model, so any use of
+such data shows in a four-state simulation.
+
+The lane of a new binding is taken from a round-robin pointer that moves, one
+cycle behind, to the next lane that is enabled and has a free slot. S2 checks
+the slot count of the chosen lane as it stands, so a stale choice replays and
+never overfills a queue.
+
+5.4 Slots and queues
+--------------------
+
+Each slice keeps, for each lane, the count of jobs that hold a slot (at most
+``QUEUE_DEPTH``). A JOB takes a slot in S2, so the next operation already sees
+it. The job keeps the slot while a further stage is pending, and gives it back
+when its last stage leaves the queue or when it retires early on an error
+status. A NEXT operation therefore always finds space, and a lane that stops
+cannot block the completions that free it. Each lane queue holds
+``QUEUE_DEPTH`` issue words. Its head is loaded into the lane's head output
+register in the cycle after a grant, and the head output is zero in every
+other cycle.
+
+5.5 Clear and clock gate
+------------------------
+
+After a reset the slice writes zero to all 64 rows of its four macros, which
+takes 64 cycles, and then raises ``clear_done``. The slice has one clock gate
+at its root for the pipeline, FIFO storage, queues and counters. Its boundary
+registers (input registers, head outputs, enqueue pulses, credits and retire
+results) hang on the ungated clock. The gate is enabled by the reset, the
+clear, any input valid, any operation in the FIFOs or the pipeline, any queued
+word and any grant.
+
+6 Top
+=====
+
+6.1 Ingress
+-----------
+
+The ingress port feeds a two-entry skid buffer. The dispatch stage hashes the
+head job, selects its slice's prefetched free handle, and loads the dispatch
+register, which writes the chain table row and sends the JOB operation. It
+waits while the slice has no job credit or no free handle. Each pool keeps a
+128-bit free map and a prefetched free handle, recomputed in every cycle from
+the map without the handle just taken.
+
+6.2 Chain table
+---------------
+
+The chain table has 512 rows of 64 bits in 8 macros, bank = handle bits 8:6.
+A row holds the requester tag, the descriptors of stages 1 and 2 and the set.
+Stage 0 is not stored, because it is queued at once. The ingress writes one
+row per cycle. Completion pipeline ``s`` reads banks ``2s`` and ``2s+1``.
+Writes go only to free handles and reads only to handles in use, so a read and
+a write never meet on one row; a completion on a free handle may read such a
+row, and its data is not used.
+
+6.3 Completion path
+-------------------
+
+Each lane's completion port feeds a two-entry skid. Lanes are grouped by four
+(group g holds lanes ``4g`` to ``4g+3``, under slice g). A group register for
+each pair of group and pipeline takes, by round robin, a completion from a lane
+of the group whose handle belongs to that pipeline's slice, so a busy pipeline
+never holds back another's completions. Each pipeline chooses among its four
+group registers by round robin, reads the chain table and the handle's free
+bit, and decides as in the interface (section 3.4). A NEXT or RETIRE is sent
+only with a credit of the slice's completion FIFO, and a RETIRE only with a
+free entry in that slice's retire result FIFO (4 entries). Accepted results
+free their handle and are merged by round robin into the host port; rejected
+results only free their entry.
+
+6.4 Lane crossbar
+-----------------
+
+The top keeps, for each lane and slice, a count of queued words, raised by the
+slice's enqueue pulse and lowered by each grant. The arbiter of each lane
+grants one slice per cycle, by round robin among slices with a queued word,
+while the lane FIFO has room for every grant in flight. The granted slice
+places the word on its head output for one cycle. The top ORs the four
+slices' head words of each lane along the spine into that lane's FIFO (4
+entries, the last of them the output register). Every slice has the same
+grant-to-word delay, so words arrive in grant order and no path-marker FIFO is
+needed.
+
+6.5 Registers and crossing
+--------------------------
+
+The APB registers live in ``apb_pclk``. One request and acknowledge pair of
+toggles, each through a two-flop synchronizer, carries every exchange with the
+core. A request carries the whole configuration and an error clear mask, both
+held until the acknowledge returns. The core applies them and captures its
+status into a holding register, which the APB side reads after the
+acknowledge. Each crossing has a ``set_max_delay`` of one core period. Each
+domain also sees the other's reset through a synchronizer of its own, and the
+handshake flip-flops at both ends are reset by either reset. After either
+reset ends, the APB side sends the configuration again.
+
+7 Latency
+=========
+
+The latency from the ingress transfer to the issue of stage 0, with no
+contention, is planned as follows.
+
+======================================================= =======
+Register                                                Edge
+======================================================= =======
+Ingress skid                                            0
+Dispatch register (hash, handle, chain table write)     1
+Slice input register                                    2
+S1 (SRAM read address taken)                            3
+S2                                                      4
+S3                                                      5
+Queue write, enqueue pulse, SRAM write                  6
+Lane grant at the top                                   7
+Slice head output                                       8
+Lane FIFO output register, issue valid                  9
+======================================================= =======
+
+The plan is 9 cycles against the limit of 11.
