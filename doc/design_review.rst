@@ -1,0 +1,102 @@
+=============================================
+Qatar-JDU job dispatcher: design review
+=============================================
+
+The architecture plan was reviewed twice before design work, each time by
+readers who had only the requirements and the plan and who worked concrete
+cases through it. The first review gave findings R1 to R15, the second cases
+S1 to S6. This document keeps the result. Where a fix differs from the one
+the review suggested, the specification gives the design that was built.
+
+1 Findings
+==========
+
+Each row below gives the failing case, its severity, the fix or the reason
+for none, and the bench run or flow step that covers it. Bench runs are named
+by their ``+test`` argument.
+
+===== ========================== ======== ==================================== ==========================
+Item  Failing case               Severity Fix                                  Covered by
+===== ========================== ======== ==================================== ==========================
+R1    One completion pipeline    serious  Four completion pipelines, one per   ``peak``
+      takes one completion per            slice, fed from that slice's chain
+      cycle, but the peak gives           table banks; handles come from the
+      two, so three-stage jobs            pool of the job's slice.
+      fill the handles.
+R2    A 16-bit descriptor and a  serious  15-bit operation, last-stage bit,    every run checks each
+      20-bit tag do not fit the           16-bit tag (handle 9, stage 2, way   issue and completion field
+      32-bit lane word.                   1, sequence 4).
+R3    A completion of a job      serious  None in logic: no state tells the    ``errors``, ``reset_core``
+      issued before a core reset          two completions apart. Lanes must be (lane models reset with
+      returns on a reused                 reset with the core (integration     the core)
+      handle.                             notes). Free handles are dropped,
+                                          other lanes' completions rejected.
+R4    A registered               serious  The ready input drives only the load ``rate``; port budget at
+      ``lane_issue_ready``                enable of the output register and    sign-off
+      halves a lane's rate.               the pop behind it.
+R5    Two JOBs one cycle apart   serious  The JOB reserves its slot in S2; the ``order``; assertion in
+      both see the last free              next operation sees the count.       ``jdu_flow_pipe``;
+      slot.                                                                    pipeline model
+R6    The slice root gate missed serious  Boundary registers on the ungated    ``workload`` idle window,
+      the reset, the clear and            clock; the enable covers reset,      ``reset_core``; gate-level
+      the head output.                    clear, inputs, FIFOs, pipeline,      simulation; assertion of
+                                          queues and grants.                   one word per lane
+R7    A core reset during a      serious  Core-in-reset flag in ``apb_pclk``,  ``reset_core``,
+      handshake hangs or half-            ``apb_pslverr`` for core registers,  ``reset_apb``
+      applies an APB access.              handshake reset by either reset,
+                                          configuration sent again.
+R8    Gated port registers sit   serious  Every port register on an ungated    sign-off clocks check and
+      84 ps from ungated ones.            leaf; gates drive only storage       the flat skew script
+                                          behind them.                         (first full pass)
+R9    Hold buffers at SRAM       serious  Write masks tied in the wrapper;     cell counts in ``runs/``
+      inputs were missing from            estimates restated as synthesized
+      the cell estimates.                 logic plus a placement allowance.
+R10   Back-to-back macros face   minor    Two facing columns in each slice,    floorplan check
+      opposite ways.                      two facing columns of four at the
+                                          top.
+R11   The clock pin in the       minor    Clock pin at the north end of the    floorplan check, layout
+      middle of the north edge            channel between slices 1 and 2.      picture
+      lies over slice 1.
+R12   A blocked JOB holds back   serious  None: an in-order port can pass a    ``stopped_lane``
+      every later job.                    blocked job only with per-lane input
+                                          buffers. Specified.
+R13   A second JOB of a new flow minor    S1 also compares the flow tag with   ``order``; pipeline model
+      compares against stale              the tags that JOBs in S2, S3 and H1
+      tags.                               write.
+R14   A ready output read 1 at   minor    Ready outputs fall with the          ``reset_core``,
+      the first edge of a reset.          synchronized reset (see S3).         ``reset_apb``
+R15   A 4-entry completion FIFO  minor    6 entries.                           ``peak``
+      equals its credit loop.
+S1    Two completion pipelines   serious  One pipeline per slice: all          ``order`` (host stalled)
+      reorder the stages of one           completions of a flow pass one
+      flow when the host stalls.          pipeline in arrival order.
+S2    Alternating three-stage    serious  Per-slice pools and pipelines: a     ``peak`` (alternating
+      and one-stage jobs load             pipeline's load is bounded by its    part)
+      one handle half with 1.5            slice's one operation per cycle.
+      completions per cycle.
+S3    Asynchronously asserted    serious  The clear only captures the reset;   ``reset_core``,
+      resets change logic that            two plain stages follow, so both     ``reset_apb``; sign-off
+      is still running.                   edges of every reset and flag are    crossings check
+                                          synchronous.
+S4    A rejected completion      serious  The slice returns accept or reject   ``errors`` (wrong lane,
+      still frees the handle and          for each RETIRE; only accept frees   then the real completion)
+      reports to the host.                the handle and reports.
+S5    A chain with a gap leaks a serious  The chain ends at the first invalid  ``order`` (gap case)
+      slot.                               descriptor, for the last bit and for
+                                          NEXT or RETIRE alike.
+S6    Disabling a lane with work serious  The mask only stops new bindings;    ``order`` (lane disabled)
+      in flight is undefined.             flows finish on their lane;
+                                          ``LANE_BUSY`` shows work left.
+===== ========================== ======== ==================================== ==========================
+
+
+2 Checked and held
+==================
+
+The first review found these parts sound: the loop depth of 4 with three
+forwarding sources, the 64-cycle clear, the 10-bit in-flight count, the held
+slot for a NEXT, completions never waiting on replayed jobs, per-flow order
+through one slice and one lane, the 9-cycle latency, the slice outline at 52%,
+the pin counts per edge, the long one-cycle wires and the spine's track count.
+The IR-drop split and idle power against full load need runs and are covered
+by the first full pass.

@@ -1,0 +1,109 @@
+// ============================================================================
+// jdu_lane_fifo.sv  Issue FIFO of one lane behind its output register
+// ============================================================================
+
+module jdu_lane_fifo
+  import jdu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         gated_clk,
+  input  logic         rst_n,
+
+  // merged head words
+  input  logic         write,
+  input  logic [31:0]  write_data,
+
+  // lane issue port
+  output logic         issue_valid,
+  output logic [31:0]  issue_word,
+  input  logic         issue_ready,
+  output logic         issued
+);
+
+  localparam int STORE_DEPTH = LANE_FIFO_DEPTH - 1;
+
+  logic [31:0]  entries [STORE_DEPTH];
+  logic [1:0]   write_index;
+  logic [1:0]   read_index;
+  logic [1:0]   stored;
+  logic         load;
+  logic         from_store;
+  logic         kept;
+  logic [31:0]  stored_head;
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+  assign load       = !issue_valid | issue_ready;
+  assign issued     = issue_valid & issue_ready;
+  assign from_store = load & (stored != 2'd0);
+  assign kept       = write & !(load & (stored == 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else if (load) begin
+      issue_valid <= (stored != 2'd0) | write;
+    end
+  end
+
+  always_comb begin
+    case (read_index)
+      2'd1:    stored_head = entries[1];
+      2'd2:    stored_head = entries[2];
+      default: stored_head = entries[0];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      issue_word <= (stored != 2'd0) ? stored_head : write_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Storage behind it
+  // --------------------------------------------------------------------------
+  // Every word is written at the write index, so that the ready input never
+  // reaches the storage enables. The index moves on only for a word that
+  // stays.
+  always_ff @(posedge gated_clk) begin
+    if (write) begin
+      entries[write_index] <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= 2'd0;
+    end else if (kept) begin
+      write_index <= (write_index == 2'(STORE_DEPTH - 1)) ? 2'd0 : write_index + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_index <= 2'd0;
+    end else if (from_store) begin
+      read_index <= (read_index == 2'(STORE_DEPTH - 1)) ? 2'd0 : read_index + 2'd1;
+    end
+  end
+
+  jdu_top_updown #(
+    .WIDTH (2)
+  ) u_stored (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .up    (kept),
+    .down  (from_store),
+    .count (stored)
+  );
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  a_no_overflow: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    kept |-> (stored != 2'(STORE_DEPTH)) || from_store);
+
+endmodule

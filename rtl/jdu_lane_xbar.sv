@@ -1,0 +1,97 @@
+// ============================================================================
+// jdu_lane_xbar.sv  Lane crossbar from slice queues to lane ports
+// ============================================================================
+
+module jdu_lane_xbar
+  import jdu_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+
+  // slices
+  input  logic [SLICES-1:0][LANES-1:0]   slice_enqueue,
+  output logic [SLICES-1:0][LANES-1:0]   slice_grant,
+  input  logic [SLICES-1:0][511:0]       slice_head,
+  input  logic [SLICES-1:0][LANES-1:0]   slice_held,
+
+  // lane issue ports
+  output logic [LANES-1:0]               lane_issue_valid,
+  input  logic [LANES-1:0]               lane_issue_ready,
+  output logic [LANES-1:0][31:0]         lane_issue_word,
+
+  // completion transfers, one cycle late
+  input  logic [LANES-1:0]               lane_completed,
+
+  output logic [LANES-1:0]               lane_busy
+);
+
+  localparam int GROUPS = LANES / 4;
+
+  logic [GROUPS-1:0]  store_clk;
+  logic [LANES-1:0]   arrives;
+
+  // --------------------------------------------------------------------------
+  // Storage clock gates
+  // --------------------------------------------------------------------------
+  for (genvar group = 0; group < GROUPS; group++) begin : g_gate
+    jdu_clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (|arrives[4*group +: 4]),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk[group])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Lanes
+  // --------------------------------------------------------------------------
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [SLICES-1:0]  enqueue;
+    logic [SLICES-1:0]  held;
+    logic [SLICES-1:0]  grant;
+    logic [SLICES-1:0]  head_live;
+    logic [31:0]        merged;
+    logic               issued;
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      assign enqueue[slice]           = slice_enqueue[slice][lane];
+      assign held[slice]              = slice_held[slice][lane];
+      assign slice_grant[slice][lane] = grant[slice];
+      assign head_live[slice]         = slice_head[slice][32*lane +: 32] != '0;
+    end
+
+    // Only the granted slice drives a word, so the heads merge by OR
+    assign merged = slice_head[0][32*lane +: 32] | slice_head[1][32*lane +: 32]
+                  | slice_head[2][32*lane +: 32] | slice_head[3][32*lane +: 32];
+
+    jdu_lane_arbiter u_arbiter (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .enqueue      (enqueue),
+      .held         (held),
+      .grant        (grant),
+      .word_arrives (arrives[lane]),
+      .issued       (issued),
+      .completed    (lane_completed[lane]),
+      .busy         (lane_busy[lane])
+    );
+
+    jdu_lane_fifo u_fifo (
+      .clk         (clk),
+      .gated_clk   (store_clk[lane / 4]),
+      .rst_n       (rst_n),
+      .write       (arrives[lane]),
+      .write_data  (merged),
+      .issue_valid (lane_issue_valid[lane]),
+      .issue_word  (lane_issue_word[lane]),
+      .issue_ready (lane_issue_ready[lane]),
+      .issued      (issued)
+    );
+
+    a_one_head: assert property (
+      @(posedge clk) disable iff (rst_n !== 1'b1)
+      $onehot0(head_live));
+  end
+
+endmodule

@@ -1,0 +1,73 @@
+// ============================================================================
+// jdu_top_fifo.sv  Small register FIFO with a combinational head
+// ============================================================================
+
+module jdu_top_fifo #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 4
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              write,
+  input  logic [WIDTH-1:0]  write_data,
+  input  logic              pop,
+  output logic              out_valid,
+  output logic [WIDTH-1:0]  out_data
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS   = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0]         entries [DEPTH];
+  logic [POINTER_BITS-1:0]  write_pointer;
+  logic [POINTER_BITS-1:0]  read_pointer;
+  logic [COUNT_BITS-1:0]    count;
+
+  assign out_valid = count != '0;
+  assign out_data  = entries[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      entries[write_pointer] <= write_data;
+    end
+  end
+
+  // DEPTH is a power of two, so the pointers wrap on their own
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (write) begin
+      write_pointer <= write_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else if (pop) begin
+      read_pointer <= read_pointer + 1'b1;
+    end
+  end
+
+  jdu_top_updown #(
+    .WIDTH (COUNT_BITS)
+  ) u_count (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .up    (write),
+    .down  (pop),
+    .count (count)
+  );
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  a_no_overflow: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    write |-> (count != COUNT_BITS'(DEPTH)) || pop);
+
+  a_no_underflow: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    pop |-> count != '0);
+
+endmodule

@@ -1,0 +1,30 @@
+# ============================================================================
+# jdu_slice.toml  Sign-off configuration of the flow slice
+# ============================================================================
+
+include = "signoff/jdu_slice.limits.toml"
+design  = "designs/jdu_slice.json"
+
+[files]
+synth = "build/jdu_slice/synth/synth.v"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/jdu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/jdu_slice.shift.sdc"]
+
+# Memories
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sram/fakeregfile_64x64.v"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched by the layout flow"
