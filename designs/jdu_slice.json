@@ -78,7 +78,7 @@
   "flow": {
     "config": "flow/jdu_slice/config.mk",
     "sdc": [
-      "constraints/jdu_slice.func.sdc"
+      "constraints/jdu_slice.sdc"
     ]
   },
   "goal": {

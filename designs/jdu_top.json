@@ -88,7 +88,7 @@
   "flow": {
     "config": "flow/jdu_top/config.mk",
     "sdc": [
-      "constraints/jdu_top.func.sdc"
+      "constraints/jdu_top.sdc"
     ]
   },
   "goal": {

@@ -28,3 +28,18 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the layout flow"
+
+# Port budgets: the top takes 60% of the period outside every registered
+# port; lane_grant also drives the queue pop and the root gate's enable
+[[timing.port]]
+name      = ["lane_grant*"]
+input_ns  = [0.0, 0.555]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4

@@ -22,6 +22,12 @@ sdc  = ["constraints/jdu_top.shift.sdc"]
 name  = "fakeregfile_64x64"
 model = ["sram/fakeregfile_64x64.v"]
 
+# The placed partition
+[[macro]]
+name = "jdu_slice"
+lef  = "build/jdu_slice/views/jdu_slice.lef"
+lib  = { slow = "build/jdu_slice/views/jdu_slice_slow.lib", fast = "build/jdu_slice/views/jdu_slice_fast.lib" }
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
@@ -34,3 +40,11 @@ reason = "scan flip-flops are swapped in and stitched by the layout flow"
 scheme = "reset"
 from   = ["core_rst_n", "apb_presetn"]
 reason = "asynchronous reset inputs, each taken in by a reset synchronizer"
+
+# Scan, clock and reset ports, and every port in shift mode
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
