@@ -1,0 +1,57 @@
+# ============================================================================
+# config.mk  Layout settings of the flow slice
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+BUILD_DIR   := $(PROJECT_DIR)/build
+FLOW_DIR    := $(PROJECT_DIR)/flow
+SRAM_DIR    := $(BUILD_DIR)/sram
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export PLATFORM            = asap7
+export DESIGN_NAME         = jdu_slice
+export DESIGN_NICKNAME     = jdu_slice
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/jdu_slice/synth/synth.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/jdu_slice.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries: both corners, SRAM set
+# ----------------------------------------------------------------------------
+# The SRAM set has a typical view only, so both corners read it, and the
+# constraints derate it twice as far as the cells.
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(SRAM_DIR)/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/fakeregfile_64x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_DIR)/fakeregfile_64x64.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_DIR)/fakeregfile_64x64.lib
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(SRAM_DIR)/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export CORE_UTILIZATION    = 52
+export CORE_MARGIN         = 1.08
+export TAP_DISTANCE        = 25
+export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_Y   = 1.08
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/slice_outline.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL              = $(FLOW_DIR)/slice_pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl

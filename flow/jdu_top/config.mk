@@ -1,0 +1,68 @@
+# ============================================================================
+# config.mk  Layout settings of the top level
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+BUILD_DIR   := $(PROJECT_DIR)/build
+FLOW_DIR    := $(PROJECT_DIR)/flow
+SRAM_DIR    := $(BUILD_DIR)/sram
+SLICE_DIR   := $(BUILD_DIR)/jdu_slice/views
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export PLATFORM            = asap7
+export DESIGN_NAME         = jdu_top
+export DESIGN_NICKNAME     = jdu_top
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/jdu_top/synth/synth.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/jdu_top.sdc
+export SLICE_MASTER        = jdu_slice
+
+# ----------------------------------------------------------------------------
+# Libraries: both corners, SRAM set, placed slice views
+# ----------------------------------------------------------------------------
+# The SRAM set has a typical view only, so both corners read it, and the
+# constraints derate it twice as far as the cells.
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(SRAM_DIR)/fakeregfile_64x64.lef $(SLICE_DIR)/jdu_slice.lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/fakeregfile_64x64.lib $(SLICE_DIR)/jdu_slice_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_DIR)/fakeregfile_64x64.lib \
+                         $(SLICE_DIR)/jdu_slice_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_DIR)/fakeregfile_64x64.lib \
+                         $(SLICE_DIR)/jdu_slice_fast.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# East-west wires at the top have only M2, M4 and M6, in the spine. Each
+# lane's head words meet in one OR of four at its FIFO, so 1,024 of them
+# cross the middle of the spine beside the completion and operation wires.
+# At 35 um the spine overflowed under slices 1 and 2.
+export WEST_BLOCK_WIDTH    = 60
+export SPINE_HEIGHT        = 45
+export SLICE_CHANNEL       = 10
+export CORE_MARGIN         = 1.08
+export TAP_DISTANCE        = 25
+export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_Y   = 1.08
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export SCAN_EXCLUDE        = *_sync.*
+
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/top_outline.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL              = $(FLOW_DIR)/top_pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/regroup.tcl

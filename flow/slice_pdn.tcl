@@ -1,0 +1,35 @@
+# ============================================================================
+# slice_pdn.tcl  Slice supply grid with its pins on M6
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cells: M1 and M2 rails, M5 and M6 straps
+# ----------------------------------------------------------------------------
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# SRAMs: M5 straps down to their M4 supply pins
+# ----------------------------------------------------------------------------
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst isBlock] } {
+    lappend srams [[$inst getMaster] getName]
+  }
+}
+
+define_pdn_grid -name sram -macro -cells [lsort -unique $srams] -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.300
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

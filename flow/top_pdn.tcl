@@ -1,0 +1,53 @@
+# ============================================================================
+# top_pdn.tcl  Top supply grid, M7 straps and an M8/M9 mesh
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cells and the straps over the whole die
+# ----------------------------------------------------------------------------
+# The slices block M1 to M6, so the M5 and M6 straps stop at their edges;
+# M7 crosses them and the mesh above feeds it. The M6 to M7 and M8 to M9
+# vias are spread out to keep the kit's cut spacing.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.40 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Slices: their M6 pins meet the M7 straps
+# ----------------------------------------------------------------------------
+set slices {}
+set srams  {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] == $::env(SLICE_MASTER) } {
+    lappend slices [[$inst getMaster] getName]
+  } elseif { [$inst isBlock] } {
+    lappend srams [[$inst getMaster] getName]
+  }
+}
+
+define_pdn_grid -name slices -macro -cells [lsort -unique $slices]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# ----------------------------------------------------------------------------
+# SRAMs: M5 straps down to their M4 supply pins
+# ----------------------------------------------------------------------------
+define_pdn_grid -name sram -macro -cells [lsort -unique $srams] -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.300
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

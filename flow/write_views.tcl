@@ -1,0 +1,41 @@
+# ============================================================================
+# write_views.tcl  Abstract or one corner's timing view of a placed block
+# ============================================================================
+
+# A session holds one corner only: with several loaded, every view takes the
+# slow corner's clock-to-output, which hides hold at the top. VIEW_CORNER
+# names the corner, or is "lef" for the abstract.
+
+set design $::env(DESIGN_NAME)
+set corner $::env(VIEW_CORNER)
+set views  $::env(VIEWS_DIR)
+
+if { $corner == "lef" } {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  exit
+}
+
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# The top applies its own driving cells, derates and uncertainty to the
+# view's arcs, so they are taken out here to avoid counting them twice.
+set sdc_file [open $::env(RESULTS_DIR)/3_place.sdc]
+set lines    [split [read $sdc_file] "\n"]
+close $sdc_file
+set lines [lsearch -all -inline -not -regexp $lines \
+  {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty)}]
+set sdc_file [open $views/${design}_$corner.sdc w]
+puts $sdc_file [join $lines "\n"]
+close $sdc_file
+read_sdc $views/${design}_$corner.sdc
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The model carries no source latency; the top's tree supplies it.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
