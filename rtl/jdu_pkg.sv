@@ -20,7 +20,7 @@ package jdu_pkg;
   localparam int SCAN_CHAINS  = SCAN_CHAINS_TOP + SLICES * SCAN_CHAINS_SLICE;
 
   // Queue entries per lane in each slice: the sizing parameter, 4 to 8
-  localparam int QUEUE_DEPTH       = 6;
+  localparam int QUEUE_DEPTH       = 8;
   localparam int JOB_FIFO_DEPTH    = 8;
   localparam int CPL_FIFO_DEPTH    = 6;
   localparam int RESULT_FIFO_DEPTH = 4;
