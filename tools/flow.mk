@@ -85,15 +85,26 @@ $(RESULTS_DIR)/3_5_place_dp.odb:       $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLA
 # ----------------------------------------------------------------------------
 # Placed layout: DEF, own check and picture
 # ----------------------------------------------------------------------------
-CHECK_TCL := $(abspath $(dir $(LAYOUT_MK))../scripts/check_floorplan.tcl)
+CHECK_TCL  := $(abspath $(dir $(LAYOUT_MK))../scripts/check_floorplan.tcl)
+PLACED_TCL := $(abspath $(dir $(LAYOUT_MK))../scripts/check_placed.tcl)
 
 $(RESULTS_DIR)/3_place.def: $(RESULTS_DIR)/3_place.odb
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_CMD) $(SCRIPTS_DIR)/write_def.tcl
 
-$(REPORTS_DIR)/3_place_check.log: $(RESULTS_DIR)/3_place.def $(CHECK_TCL)
+# The open tool reads the DEF. A name in the SDC that matches nothing is
+# only a warning of its reader (STA-0366 and the like), so those lines fail
+# the rule here.
+$(REPORTS_DIR)/3_place_check.log: $(RESULTS_DIR)/3_place.def $(CHECK_TCL) $(PLACED_TCL) $(SDC_FILE)
 	DEF_FILE=$< LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
 	  CHECK_IMAGE=$(REPORTS_DIR)/3_place.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit $(CHECK_TCL) 2>&1 | tee $@.tmp
+	  openroad -no_init -no_splash -exit $(CHECK_TCL) > $@.tmp 2>&1; \
+	  status=$$?; cat $@.tmp; test $$status -eq 0
+	DEF_FILE=$< LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  LIB_FILES="$(SLOW_LIB_FILES)" SDC_FILE=$(SDC_FILE) \
+	  openroad -no_init -no_splash -exit $(PLACED_TCL) > $@.placed 2>&1; \
+	  status=$$?; grep -E "PASS|FAIL|CHECK|not found|match" $@.placed; test $$status -eq 0
+	! grep -E "STA-03(66|67|68|69)|not found" $@.placed
+	cat $@.placed >> $@.tmp
 	mv $@.tmp $@
 
 .PHONY: layout_check views
