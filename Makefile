@@ -6,8 +6,9 @@ SHELL   := /bin/bash
 BUILD   := build
 LEVELS  := jdu_slice jdu_top
 THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all sram synth place early bench mutants model ci signoff clean
+.PHONY: all sram synth place early images bench mutants model ci signoff clean
 
 all: place
 
@@ -24,6 +25,12 @@ $(BUILD)/sram/fakeregfile_64x64.lef: sram/build_sram_set.tcl sram/fakeregfile_64
 # ----------------------------------------------------------------------------
 -include tools/synth.mk
 -include tools/flow.mk
+-include tools/equiv.mk
+
+synth: sram
+$(BUILD)/jdu_slice/synth/inputs.sha256 $(BUILD)/jdu_top/synth/inputs.sha256: sram
+jdu_slice-floorplan jdu_slice-place: $(BUILD)/jdu_slice/synth/synth.v
+jdu_top-floorplan jdu_top-place: $(BUILD)/jdu_top/synth/synth.v
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -37,6 +44,37 @@ mutants:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only mutants --out $(BUILD)/signoff_mutants_$$level || exit 1; \
 	done
+
+# Constraints and taps of each level before routing: the slice on its placed
+# DEF, the top on its synthesized netlist
+SLICE_DEF := $(BUILD)/jdu_slice/results/asap7/jdu_slice/base/3_place.def
+
+early: jdu_slice-views $(BUILD)/jdu_top/synth/synth.v
+	signoff run signoff/jdu_slice.toml --early $(SLICE_DEF) --out $(BUILD)/signoff_early_jdu_slice
+	signoff run signoff/jdu_top.toml --early $(BUILD)/jdu_top/synth/synth.v --out $(BUILD)/signoff_early_jdu_top
+
+# Picture of the placed top for the README (committed, made by this rule)
+TOP_DEF   := $(BUILD)/jdu_top/results/asap7/jdu_top/base/3_place.def
+KIT_LEF   := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef $(wildcard $(KIT_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+             $(BUILD)/sram/fakeregfile_64x64.lef $(BUILD)/jdu_slice/views/jdu_slice.lef
+
+images: jdu_top-place
+	LEF_FILES="$(filter-out %_SRAM_1x_220121a.lef,$(IMAGE_LEF))" DEF_FILE=$(TOP_DEF) \
+	  IMAGE_FILE=doc/images/jdu_top_placed.png IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_image.tcl
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff_function_$$level || exit 1; \
+	done
+	$(MAKE) jdu_slice-place
+	$(MAKE) equiv-jdu_slice
+	$(MAKE) early
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)

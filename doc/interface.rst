@@ -162,7 +162,7 @@ A lane is bound only among lanes whose bit in ``LANE_ENABLE`` is 1 and that
 have a free slot in the slice. The choice among them is free. The slice holds
 a slot on the lane for each job from its stage 0 until its last stage leaves
 the slice's queue, or until the job retires early on an error status. A slice
-holds at most ``QUEUE_DEPTH`` (6) slots for each lane. Clearing a lane's enable
+holds at most ``QUEUE_DEPTH`` (8) slots for each lane. Clearing a lane's enable
 bit only stops new bindings to it: flows with jobs in flight finish on their
 lane. ``LANE_BUSY`` shows which lanes still have work.
 
@@ -262,9 +262,11 @@ own clock. The clock of a domain must run for at least 4 cycles of its reset.
 
 A core reset alone empties every queue and FIFO, frees every handle, clears
 the counters and error flags, and then clears the flow-state table, which
-takes 64 cycles. From the third ``core_clk`` edge after ``core_rst_n`` falls
-until the clear has ended, ``ingress_ready`` and every ``lane_cpl_ready`` are
-low, and ``lane_issue_valid`` and ``host_cpl_valid`` are low. The APB
+takes 64 cycles. Ready and valid outputs fall after the second
+``core_clk`` edge that follows the fall of ``core_rst_n``, or after the third
+when the fall comes close to an edge. From the fourth edge until the clear
+has ended, ``ingress_ready``, every ``lane_cpl_ready``, ``lane_issue_valid``
+and ``host_cpl_valid`` are low, so no transfer takes place. The APB
 registers keep their values, and the core takes up ``CTRL`` and
 ``LANE_ENABLE`` again after the reset, before the clear ends. The engine lanes
 must be reset with the core domain (integration notes).

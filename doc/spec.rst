@@ -89,9 +89,10 @@ slice   ``jdu_lane_queues``   16 queues of ``QUEUE_DEPTH`` words, head         1
 
 SRAMs, clock gates and synchronizers stand behind wrappers
 (``jdu_sram_64x64``, ``jdu_clock_gate``, ``jdu_reset_sync``,
-``jdu_bit_sync``). ``QUEUE_DEPTH`` in ``jdu_pkg`` is the sizing parameter. It is
-planned at 6 and may be set from 4 to 8; one step changes a slice by about
-2,500 cells.
+``jdu_bit_sync``). ``QUEUE_DEPTH`` in ``jdu_pkg`` is the sizing parameter. It
+was planned at 6 and may be set from 4 to 8. Placed counts gave about 1,990
+cells per step, and depth 8 (24,807 placed cells) comes nearest the planned
+24,000, so it is set to 8.
 
 4 Job flow
 ==========

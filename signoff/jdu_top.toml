@@ -26,7 +26,7 @@ model = ["sram/fakeregfile_64x64.v"]
 [[macro]]
 name = "jdu_slice"
 lef  = "build/jdu_slice/views/jdu_slice.lef"
-lib  = { slow = "build/jdu_slice/views/jdu_slice_slow.lib", fast = "build/jdu_slice/views/jdu_slice_fast.lib" }
+lib  = { slow = "build/jdu_slice/views/jdu_slice_slow.lib", typical = "build/jdu_slice/views/jdu_slice_typ.lib", fast = "build/jdu_slice/views/jdu_slice_fast.lib" }
 
 # Scan
 [[inserted]]
