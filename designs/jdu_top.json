@@ -82,7 +82,8 @@
   "spec": "doc/spec.rst",
   "model": "tb/jdu_ref_model.sv",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "jdu_slice"
   ],
   "platform": "asap7",
   "flow": {

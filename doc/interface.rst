@@ -304,8 +304,10 @@ Offset  Name           Access Domain  Reset          Fields
 0x020   DROPS          RO     core    0              completions dropped,
                                                      wrapping
 0x024   LANE_BUSY      RO     core    0              bit L: lane L has a job
-                                                     queued, issued or holding
-                                                     a slot
+                                                     queued or holding a slot,
+                                                     or a word issued whose
+                                                     completion the
+                                                     dispatcher has not taken
 0x028   LANE_APPLIED   RO     core    0x0000_FFFF    lane enables as applied
 ======= ============== ====== ======= ============== ==========================
 

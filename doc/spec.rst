@@ -262,8 +262,11 @@ Each lane's completion port feeds a two-entry skid. Lanes are grouped by four
 (group g holds lanes ``4g`` to ``4g+3``, under slice g). A group register for
 each pair of group and pipeline takes, by round robin, a completion from a lane
 of the group whose handle belongs to that pipeline's slice, so a busy pipeline
-never holds back another's completions. Each pipeline chooses among its four
-group registers by round robin, reads the chain table and the handle's free
+never holds back another's completions. The group registers stand under
+their slices and the pipelines in the west block, so each group register
+feeds a 4-entry link FIFO beside its pipeline, on credits. A credit returns
+four cycles after its send, so four entries carry one completion per cycle.
+Each pipeline chooses among its four link FIFOs by round robin, reads the chain table and the handle's free
 bit, and decides as in the interface (section 3.4). A NEXT or RETIRE is sent
 only with a credit of the slice's completion FIFO, and a RETIRE only with a
 free entry in that slice's retire result FIFO (4 entries). Accepted results
@@ -318,3 +321,94 @@ Lane FIFO output register, issue valid                  9
 ======================================================= =======
 
 The plan is 9 cycles against the limit of 11.
+
+8 Clocks, resets and crossings
+==============================
+
+The core clock enters at the north end of the channel between slices 1 and
+2. The tree feeds the four slice clock pins and the top's register groups,
+and allows for the clock latency inside each slice. The targets through the
+hierarchy at the slow corner are an insertion delay of at most 595 ps
+(planned 450 ps) and a skew of at most 100 ps, SRAM clock pins included.
+Every port register, at both levels, hangs on an ungated leaf, because
+sign-off holds the registers on port paths within 5% of the period of their
+mean arrival.
+
+Each slice has one clock gate at its root. The top gates only storage behind
+port registers: the lane FIFO entries behind each output register and the
+second skid entries, by groups of four lanes. Gates are the kit's integrated
+clock gate behind ``jdu_clock_gate``, with the test enable tied to
+``scan_en``.
+
+Four reset synchronizers serve the two domains: each domain's own reset, and
+each domain's view of the other's reset. The view of the core reset in
+``apb_pclk`` ends core register accesses with ``apb_pslverr``, and resets the
+APB end of the handshake. The view of the APB reset in ``core_clk`` resets
+the core end. Both toggles of the handshake cross through two-flop
+synchronizers (``jdu_bit_sync``); the request data and the status snapshot
+are held until the other side has taken them, so they cross as qualified
+data under a ``set_max_delay`` of one core period.
+
+9 Floorplan
+===========
+
+The die is a rectangle with its long axis east to west, and the four slices
+stand in a row along it. The top's own logic fills a west block and a spine
+along the south edge under the slices. The sizes below come from the placed
+design at ``QUEUE_DEPTH`` 8 (run records 02 and 03).
+
+=========================================== ==========================
+Item                                        Size
+=========================================== ==========================
+Slice die at 52% utilization                98.7 um by 98.8 um
+Channel between slices                      10 um (at most 12 um)
+West block (8 chain table macros, ingress,  60 um wide
+completion pipelines, APB)
+Spine (lane FIFOs, completion skids, group  45 um high
+stage)
+Die                                         486.8 um by 146.1 um
+=========================================== ==========================
+
+The slice's outline is computed from its netlist so that cells, taps and
+macros fill 52% of its core. Its four macros stand in two columns of two at
+the north end of its west and east edges, the west column mirrored so that
+both face the pipeline between them (way 0 west, way 1 east). The lane
+queues fill the south half beside the head outputs, and every signal pin is
+on the south edge. The chain table macros stand in the west block in two
+columns of four that face each other across the completion and ingress
+logic.
+
+The spine's height follows from its wires. Each lane's four head words meet
+in one OR at the lane FIFO under the lane's slice, so the cut in the middle
+of the spine carries the head words of lanes 0 to 7 from slices 2 and 3 and
+of lanes 8 to 15 from slices 0 and 1, that is 4 x 8 x 32 = 1,024 wires, with
+about 300 completion and operation wires beside them. East-west wires at the
+top run on M2, M4 and M6 in the spine only, because the top crosses a slice
+on vertical M7 alone. At 35 um the trial route overflowed under slices 1 and
+2; 45 um routes.
+
+Lanes 4s to 4s+3 have their pins on the south edge under slice s, lane 0
+westmost, each lane's completion pins beside its issue pins. Ingress, host
+completion, APB, the resets and ``apb_pclk`` are on the west edge;
+``core_clk`` and the scan ports on the north edge. Slices route signals on
+M2 to M6 and have their supply pins on M6; the top routes on M2 to M7, adds
+M7 straps over the die and an M8 and M9 mesh. The IR-drop limit of 2% per
+rail is shared as 0.5% in the slice and 1.5% at the top, each macro counting
+as 1.2 mW.
+
+10 Sizes
+========
+
+The counts below are from the placed design. The top's own logic is over its
+estimate of 15,000 cells. ASAP7's flip-flops have an inverted output only, so
+each register kept at its RTL polarity adds an inverter (about 7,600 at the
+top), and the lane FIFOs, completion skids, group links, result FIFOs and
+free maps hold 8,000 registers between them. The estimate is kept as the
+specification's, and the overrun is listed as open.
+
+============ ============== =========== ============ ==============
+Level        Synthesized    Placed      Registers    Estimate
+============ ============== =========== ============ ==============
+slice        22,663         24,677      6,422        24,000
+top (own)    32,762         41,785      about 8,000  15,000
+============ ============== =========== ============ ==============

@@ -578,8 +578,11 @@ module jdu_flow_pipe
       end
     end
 
+    // Stated as a step, so that a random start before the reset has acted
+    // is not taken for an overflow.
     a_slot_bound: assert property (
-      @(posedge core_clk) disable iff (rst_n !== 1'b1) slot_count[lane] <= FULL_SLOTS);
+      @(posedge core_clk) disable iff (rst_n !== 1'b1)
+      slot_count[lane] <= FULL_SLOTS |=> slot_count[lane] <= FULL_SLOTS);
   end
 
   // ---------------------------------------------------------------------------

@@ -1,0 +1,1537 @@
+// ============================================================================
+// jdu_tb.sv  Self-checking testbench of the job dispatcher
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module jdu_tb;
+  import jdu_tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+  localparam real APB_PERIOD = 10.0;
+
+  // Clocks and resets start at their values with no edge at time zero,
+  // whatever a simulator gives other variables at the start. The resets
+  // then fall before the first clock edge, so that the asynchronous stage
+  // of each synchronizer is cleared as the reset level would clear it in
+  // silicon.
+  real     core_period;
+  logic    core_clk    = 1'b0;
+  logic    apb_pclk    = 1'b0;
+  logic    core_rst_n  = 1'b1;
+  logic    apb_presetn = 1'b1;
+  longint  cycle       = 0;
+
+  initial begin
+    #(0.1);
+    core_rst_n  = 1'b0;
+    apb_presetn = 1'b0;
+  end
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.111;
+    drive_skew_ns = core_period / 10.0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial
+    forever #(APB_PERIOD / 2.0) apb_pclk = ~apb_pclk;
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // Input timing
+  // Every driver and the model wait the same skew after a rising edge, so
+  // a new skew is picked at the falling edge, when none of them reads it.
+  bit           skew_vary;
+  logic [31:0]  skew_rng;
+
+  initial skew_vary = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (skew_vary) begin
+      skew_rng      = rng_step(skew_rng);
+      drive_skew_ns = core_period * skew_fraction(rng_below(skew_rng, 4));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Design ports
+  // --------------------------------------------------------------------------
+  logic          ingress_valid;
+  logic          ingress_ready;
+  logic [95:0]   ingress_job;
+  logic [15:0]   lane_issue_valid;
+  logic [15:0]   lane_issue_ready;
+  logic [511:0]  lane_issue_word;
+  logic [15:0]   lane_cpl_valid;
+  logic [15:0]   lane_cpl_ready;
+  logic [511:0]  lane_cpl_word;
+  logic          host_cpl_valid;
+  logic          host_cpl_ready;
+  logic [31:0]   host_cpl_word;
+  logic          apb_psel;
+  logic          apb_penable;
+  logic          apb_pwrite;
+  logic [11:0]   apb_paddr;
+  logic [31:0]   apb_pwdata;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+  logic [11:0]   scan_out;
+
+  jdu_top dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .apb_pclk         (apb_pclk),
+    .apb_presetn      (apb_presetn),
+    .scan_en          (1'b0),
+    .scan_in          (12'h000),
+    .scan_out         (scan_out),
+    .ingress_valid    (ingress_valid),
+    .ingress_ready    (ingress_ready),
+    .ingress_job      (ingress_job),
+    .lane_issue_valid (lane_issue_valid),
+    .lane_issue_ready (lane_issue_ready),
+    .lane_issue_word  (lane_issue_word),
+    .lane_cpl_valid   (lane_cpl_valid),
+    .lane_cpl_ready   (lane_cpl_ready),
+    .lane_cpl_word    (lane_cpl_word),
+    .host_cpl_valid   (host_cpl_valid),
+    .host_cpl_ready   (host_cpl_ready),
+    .host_cpl_word    (host_cpl_word),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr)
+  );
+
+  // --------------------------------------------------------------------------
+  // Engine lanes
+  // --------------------------------------------------------------------------
+  logic [1:0]   lane_ready_mode[LANES];
+  int           lane_ready_permille[LANES];
+  int           lane_delay_min[LANES];
+  int           lane_delay_max[LANES];
+  logic [15:0]  lane_hold;
+  logic [ID_SPACE-1:0] pass_ids;
+  int           lane_error_permille;
+  logic [3:0]   error_valid;
+  logic [59:0]  error_ops;
+  logic [31:0]  error_statuses;
+  logic [15:0]  inject_request;
+  logic [31:0]  inject_word[LANES];
+  logic [15:0]  inject_done;
+  logic [15:0]  lane_cpl_bad;
+  int           lane_pending[LANES];
+  logic [31:0]  seed;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    jdu_lane_engine u_lane (
+      .core_clk       (core_clk),
+      .rst_n          (core_rst_n),
+      .cycle          (cycle),
+      .seed           (seed ^ (32'h0101_0101 * (l + 1))),
+      .issue_valid    (lane_issue_valid[l]),
+      .issue_ready    (lane_issue_ready[l]),
+      .issue_word     (lane_issue_word[32*l +: 32]),
+      .cpl_valid      (lane_cpl_valid[l]),
+      .cpl_ready      (lane_cpl_ready[l]),
+      .cpl_word       (lane_cpl_word[32*l +: 32]),
+      .cpl_bad        (lane_cpl_bad[l]),
+      .ready_mode     (lane_ready_mode[l]),
+      .ready_permille (lane_ready_permille[l]),
+      .delay_min      (lane_delay_min[l]),
+      .delay_max      (lane_delay_max[l]),
+      .hold           (lane_hold[l]),
+      .pass_ids       (pass_ids),
+      .error_permille (lane_error_permille),
+      .error_valid    (error_valid),
+      .error_ops      (error_ops),
+      .error_statuses (error_statuses),
+      .inject_request (inject_request[l]),
+      .inject_word    (inject_word[l]),
+      .inject_done    (inject_done[l]),
+      .pending        (lane_pending[l])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Reference model
+  // --------------------------------------------------------------------------
+  logic [15:0]  lanes_allowed;
+
+  jdu_ref_model u_model (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .apb_pclk         (apb_pclk),
+    .apb_presetn      (apb_presetn),
+    .cycle            (cycle),
+    .lanes_allowed    (lanes_allowed),
+    .ingress_valid    (ingress_valid),
+    .ingress_ready    (ingress_ready),
+    .ingress_job      (ingress_job),
+    .lane_issue_valid (lane_issue_valid),
+    .lane_issue_ready (lane_issue_ready),
+    .lane_issue_word  (lane_issue_word),
+    .lane_cpl_valid   (lane_cpl_valid),
+    .lane_cpl_ready   (lane_cpl_ready),
+    .lane_cpl_word    (lane_cpl_word),
+    .lane_cpl_bad     (lane_cpl_bad),
+    .host_cpl_valid   (host_cpl_valid),
+    .host_cpl_ready   (host_cpl_ready),
+    .host_cpl_word    (host_cpl_word),
+    .apb_pready       (apb_pready)
+  );
+
+  // --------------------------------------------------------------------------
+  // Random numbers of the bench
+  // --------------------------------------------------------------------------
+  logic [31:0] rng;
+
+  function automatic int random_below(input int limit);
+    rng = rng_step(rng);
+    return rng_below(rng, limit);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Ingress driver
+  // --------------------------------------------------------------------------
+  logic [95:0]  ingress_queue[$];
+  int           ingress_permille;
+  int           ingress_taken;
+  int           ingress_stall;
+  logic         seen_ingress_ready;
+  logic [31:0]  ingress_rng;
+
+  initial begin
+    ingress_valid      = 1'b0;
+    ingress_job        = '0;
+    ingress_permille   = 1000;
+    ingress_taken      = 0;
+    ingress_stall      = 0;
+    seen_ingress_ready = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    logic offer;
+    #(drive_skew_ns);
+    offer = ingress_valid;
+    if (ingress_valid && seen_ingress_ready) begin
+      void'(ingress_queue.pop_front());
+      ingress_taken++;
+      offer = 1'b0;
+    end
+    if (!offer && ingress_queue.size() > 0) begin
+      ingress_rng = rng_step(ingress_rng);
+      offer       = rng_below(ingress_rng, 1000) < ingress_permille;
+    end
+    ingress_valid <= offer;
+    if (offer)
+      ingress_job <= ingress_queue[0];
+    if (offer && ingress_ready === 1'b0)
+      ingress_stall <= ingress_stall + 1;
+    else
+      ingress_stall <= 0;
+    seen_ingress_ready = ingress_ready === 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Host
+  // --------------------------------------------------------------------------
+  int           host_permille;
+  bit           host_hold;
+  logic [31:0]  host_rng;
+
+  initial begin
+    host_cpl_ready = 1'b0;
+    host_permille  = 1000;
+    host_hold      = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    #(drive_skew_ns);
+    if (!core_rst_n || host_hold)
+      host_cpl_ready <= 1'b0;
+    else begin
+      host_rng        = rng_step(host_rng);
+      host_cpl_ready <= rng_below(host_rng, 1000) < host_permille;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // APB master
+  // --------------------------------------------------------------------------
+  initial begin
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = '0;
+    apb_pwdata  = '0;
+  end
+
+  // The master is reset with the APB domain, so an access that meets the
+  // APB reset is dropped. An access starts at the next rising edge.
+  localparam real APB_DRIVE  = 1.0;
+  localparam real APB_SAMPLE = 0.25;
+
+  realtime pclk_rise;
+
+  initial pclk_rise = 0.0;
+
+  always @(posedge apb_pclk)
+    pclk_rise = $realtime;
+
+  task automatic apb_access(input logic write, input logic [11:0] address,
+                            input logic [31:0] write_data, output logic [31:0] read_data,
+                            output logic error, output logic aborted);
+    logic ready;
+    int   waits;
+    read_data = '0;
+    error     = 1'b0;
+    aborted   = 1'b0;
+    if (apb_pclk === 1'b1 && $realtime < pclk_rise + APB_DRIVE)
+      #(pclk_rise + APB_DRIVE - $realtime);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= address;
+    apb_pwdata  <= write_data;
+    @(posedge apb_pclk);
+    #(APB_DRIVE);
+    apb_penable <= 1'b1;
+    waits = 0;
+    forever begin
+      #(APB_PERIOD - APB_DRIVE - APB_SAMPLE);
+      ready     = apb_pready;
+      read_data = apb_prdata;
+      error     = apb_pslverr;
+      if (!apb_presetn) begin
+        aborted = 1'b1;
+        break;
+      end
+      @(posedge apb_pclk);
+      if (ready === 1'b1)
+        break;
+      waits++;
+      if (waits > 100) begin
+        fail($sformatf("APB access to %h never ended", address));
+        break;
+      end
+      #(APB_DRIVE);
+    end
+    if (!aborted)
+      #(APB_DRIVE);
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    if (!aborted && ($isunknown(error) || (!write && !error && $isunknown(read_data))))
+      fail($sformatf("APB access to %h ended with unknown data or error", address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    logic aborted;
+    apb_access(1'b0, address, '0, data, error, aborted);
+    if (error !== 1'b0 || aborted)
+      fail($sformatf("read of %h ended with an error", address));
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic        error;
+    logic        aborted;
+    apb_access(1'b1, address, data, unused, error, aborted);
+    if (error !== 1'b0 || aborted)
+      fail($sformatf("write of %h ended with an error", address));
+  endtask
+
+  task automatic reg_check(input logic [11:0] address, input logic [31:0] expected,
+                           input logic [31:0] mask);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h",
+                     address, data, expected, mask));
+  endtask
+
+  // Lanes stay allowed in the model until the read shows the new set applied.
+  task automatic set_lanes(input logic [15:0] mask);
+    lanes_allowed = lanes_allowed | mask;
+    reg_write(REG_LANE_ENABLE, {16'h0000, mask});
+    reg_check(REG_LANE_APPLIED, {16'h0000, mask}, 32'h0000_FFFF);
+    lanes_allowed = mask;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Jobs and flows
+  // --------------------------------------------------------------------------
+  int           next_id;
+  logic [15:0]  next_requester;
+  logic [22:0]  flow_salt;
+
+  function automatic logic [31:0] flow_of(input int slice, input int set, input int variant);
+    return make_flow(slice, set, flow_salt ^ (23'(variant) * 23'h1F_3A5));
+  endfunction
+
+  // Ops carry the stage in bits 14:13 and an id below, so every stage 0
+  // op in flight is distinct. Ignored valid bits are set at random.
+  function automatic logic [14:0] push_job(input logic [31:0] flow, input int stages,
+                                           input bit gap);
+    logic [12:0] id;
+    logic [15:0] stage0;
+    logic [15:0] stage1;
+    logic [15:0] stage2;
+    id             = 13'(next_id);
+    next_id        = (next_id + 1) % ID_SPACE;
+    stage0         = {random_below(2) == 1, 2'd0, id};
+    stage1         = {stages > 1,           2'd1, id};
+    stage2         = {stages > 2,           2'd2, id};
+    if (stages == 1 && (gap || random_below(2) == 1))
+      stage2[15] = 1'b1;
+    ingress_queue.push_back(make_job(flow, next_requester, stage0, stage1, stage2));
+    next_requester = next_requester + 16'd1;
+    return {2'd0, id};
+  endfunction
+
+  function automatic int random_stages();
+    int pick;
+    pick = random_below(10);
+    if (pick < 4)
+      return 1;
+    if (pick < 7)
+      return 2;
+    return 3;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Bench settings
+  // --------------------------------------------------------------------------
+  task automatic steady_settings(input int delay);
+    for (int l = 0; l < LANES; l++) begin
+      lane_ready_mode[l]     <= READY_ALWAYS;
+      lane_ready_permille[l] <= 1000;
+      lane_delay_min[l]      <= delay;
+      lane_delay_max[l]      <= delay;
+    end
+    lane_hold           <= '0;
+    lane_error_permille <= 0;
+    error_valid         <= '0;
+    host_hold            = 1'b0;
+    host_permille        = 1000;
+    ingress_permille     = 1000;
+  endtask
+
+  task automatic lanes_random(input int ready_low, input int ready_high, input int delay_high);
+    for (int l = 0; l < LANES; l++) begin
+      lane_ready_mode[l]     <= (ready_high >= 1000 && random_below(3) == 0) ? READY_ALWAYS
+                                                                             : READY_RANDOM;
+      lane_ready_permille[l] <= ready_low + random_below(ready_high + 1 - ready_low);
+      lane_delay_min[l]      <= 1 + random_below(3);
+      lane_delay_max[l]      <= 3 + random_below(delay_high);
+    end
+  endtask
+
+  task automatic plan_error(input int slot, input logic [14:0] op, input logic [7:0] status);
+    error_ops[15*slot +: 15]     <= op;
+    error_statuses[8*slot +: 8]  <= status;
+    error_valid[slot]            <= 1'b1;
+  endtask
+
+  task automatic inject(input int lane, input logic [31:0] word);
+    int waits;
+    inject_word[lane]    <= word;
+    inject_request[lane] <= 1'b1;
+    waits = 0;
+    @(posedge core_clk);
+    while (!inject_done[lane] && waits < 200) begin
+      @(posedge core_clk);
+      waits++;
+    end
+    if (!inject_done[lane])
+      fail($sformatf("injected completion on lane %0d was never taken", lane));
+    inject_request[lane] <= 1'b0;
+    @(posedge core_clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Waiting
+  // --------------------------------------------------------------------------
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic bit bench_idle();
+    if (ingress_queue.size() != 0 || ingress_valid || u_model.live != 0)
+      return 1'b0;
+    for (int l = 0; l < LANES; l++)
+      if (lane_pending[l] != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_idle(input int limit);
+    int waited;
+    waited = 0;
+    while (!bench_idle() && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!bench_idle()) begin
+      fail($sformatf("traffic did not drain in %0d cycles: %0d queued, %0d jobs open",
+                     limit, ingress_queue.size(), u_model.live));
+      u_model.report_live(8);
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_ingress_drained(input int limit);
+    int waited;
+    waited = 0;
+    while ((ingress_queue.size() != 0 || ingress_valid) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (ingress_queue.size() != 0)
+      fail($sformatf("ingress still holds %0d jobs after %0d cycles",
+                     ingress_queue.size(), limit));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+  // Reset inputs move a quarter period after a rising edge, clear of the
+  // tick at which the bench samples and drives.
+  task automatic core_reset_assert();
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_assert();
+    @(posedge apb_pclk);
+    #(APB_PERIOD / 4.0);
+    apb_presetn = 1'b0;
+  endtask
+
+  task automatic apb_reset_release();
+    @(posedge apb_pclk);
+    #(APB_PERIOD / 4.0);
+    apb_presetn = 1'b1;
+  endtask
+
+  task automatic wait_ready_after_reset(input int limit);
+    int waited;
+    waited = 0;
+    while (ingress_ready !== 1'b1 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (ingress_ready !== 1'b1)
+      fail($sformatf("ingress_ready still low %0d cycles after the core reset", limit));
+  endtask
+
+  task automatic check_counters();
+    reg_check(REG_JOBS,    u_model.accepted, 32'hFFFF_FFFF);
+    reg_check(REG_RETIRES, u_model.retired,  32'hFFFF_FFFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slots and handles filled to their limits
+  // --------------------------------------------------------------------------
+  // Every slice takes exactly its depth on one held lane, with one job more
+  // waiting in each, and LANE_BUSY shows that lane alone.
+  task automatic fill_lane(input int lane, input int variant);
+    lane_hold[lane] <= 1'b1;
+    for (int i = 0; i <= QUEUE_DEPTH; i++)
+      for (int s = 0; s < SLICES; s++)
+        void'(push_job(flow_of(s, 40 + i, variant), 3, 1'b0));
+    wait_cycles(150);
+    for (int s = 0; s < SLICES; s++)
+      if (u_model.slot_count[s][lane] != QUEUE_DEPTH)
+        fail($sformatf("slice %0d holds %0d slots of lane %0d, expected %0d",
+                       s, u_model.slot_count[s][lane], lane, QUEUE_DEPTH));
+    if (u_model.waiting_issue != SLICES)
+      fail($sformatf("%0d jobs wait behind full lane %0d, expected %0d",
+                     u_model.waiting_issue, lane, SLICES));
+    reg_check(REG_LANE_BUSY, 32'h1 << lane, 32'h0000_FFFF);
+    lane_hold[lane] <= 1'b0;
+    wait_idle(1500);
+  endtask
+
+  // Every handle of every slice in use at once, and the next job waits for
+  // one. The lanes then complete the one-stage jobs on the lowest and the
+  // highest eight handles of each slice out of order, and new jobs must
+  // take every handle freed. Run after heavy traffic, this shows that every
+  // handle came back.
+  task automatic fill_handles(input int variant);
+    int          waited;
+    int          freed[SLICES];
+    logic [6:0]  low_bits;
+    localparam int PER_SLICE = HANDLES / SLICES;
+
+    lane_hold <= 16'hFFFF;
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < PER_SLICE; i++)
+        void'(push_job(flow_of(s, 80 + i % 16, variant), (i >= PER_SLICE - 4) ? 3 : 1, 1'b0));
+    for (int s = 0; s < SLICES; s++)
+      void'(push_job(flow_of(s, 79, variant), 1, 1'b0));
+    waited = 0;
+    while (u_model.live - u_model.waiting_issue < HANDLES && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(100);
+    if (u_model.live - u_model.waiting_issue != HANDLES || u_model.waiting_issue == 0)
+      fail($sformatf("%0d jobs issued and %0d waiting, expected %0d and at least one",
+                     u_model.live - u_model.waiting_issue, u_model.waiting_issue, HANDLES));
+    reg_check(REG_STATUS, 32'h0003_0000 | HANDLES, 32'h0003_03FF);
+
+    // handles freed at both ends of each slice's range
+    for (int s = 0; s < SLICES; s++)
+      freed[s] = 0;
+    foreach (u_model.jobs[jn]) begin
+      low_bits = u_model.jobs[jn].handle[6:0];
+      if (u_model.jobs[jn].issued && !u_model.jobs[jn].final_seen && !u_model.jobs[jn].lost &&
+          u_model.jobs[jn].stages == 1 && (low_bits < 8 || low_bits >= PER_SLICE - 8)) begin
+        pass_ids[u_model.jobs[jn].job[60:48]] = 1'b1;
+        freed[u_model.jobs[jn].slice]++;
+      end
+    end
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 1; i < freed[s]; i++)
+        void'(push_job(flow_of(s, 96 + i % 16, variant), 1, 1'b0));
+    waited = 0;
+    while ((u_model.waiting_issue != 0 || ingress_queue.size() != 0) && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(20);
+    if (u_model.live - u_model.waiting_issue != HANDLES || u_model.waiting_issue != 0 ||
+        ingress_queue.size() != 0)
+      fail($sformatf("%0d jobs issued and %0d waiting after %0d handles were freed, expected %0d and 0",
+                     u_model.live - u_model.waiting_issue,
+                     u_model.waiting_issue + ingress_queue.size(),
+                     freed[0] + freed[1] + freed[2] + freed[3], HANDLES));
+    reg_check(REG_STATUS, 32'h0003_0000 | HANDLES, 32'h0003_03FF);
+
+    pass_ids  = '0;
+    lane_hold <= '0;
+    wait_idle(3000);
+    reg_check(REG_STATUS, 32'h0003_0000, 32'h0003_03FF);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Latency without contention
+  // --------------------------------------------------------------------------
+  task automatic run_latency();
+    logic [31:0] flow;
+    steady_settings(1);
+    for (int i = 0; i < 24; i++) begin
+      flow = flow_of(i % SLICES, (i * 37) % SETS, i % 12);
+      void'(push_job(flow, 1 + i % 3, 1'b0));
+      wait_idle(400);
+    end
+    $display("stage 0 offered %0d cycles after the ingress transfer at most",
+             u_model.latency_max - 1);
+    $display("FIGURE ingress_issue_cycles %0d", u_model.latency_max);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Flow-state operations of each slice
+  // --------------------------------------------------------------------------
+  // Port counts of one window can be one off where an operation falls on
+  // the window's edge, so each figure is the mean of four windows in a row.
+  task automatic run_rate();
+    logic [31:0] flow;
+    longint      start;
+    longint      count;
+    longint      least;
+    least = 64'h7FFF_FFFF;
+    steady_settings(1);
+    for (int s = 0; s < SLICES; s++) begin
+      flow = flow_of(s, 17 + 29 * s, s);
+      for (int i = 0; i < 2300; i++)
+        void'(push_job(flow, 1, 1'b0));
+      wait_cycles(250);
+      start = u_model.slice_ops[s];
+      for (int window = 0; window < 4; window++) begin
+        count = u_model.slice_ops[s];
+        wait_cycles(1000);
+        $display("slice %0d window %0d: %0d operations", s, window,
+                 u_model.slice_ops[s] - count);
+      end
+      count = (u_model.slice_ops[s] - start + 2) / 4;
+      if (ingress_queue.size() == 0)
+        fail($sformatf("slice %0d ran out of work inside its windows", s));
+      if (count < least)
+        least = count;
+      wait_idle(5000);
+    end
+    $display("FIGURE slice_ops_per_kcycle %0d", least);
+    fill_handles(11);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Peak issue rate
+  // --------------------------------------------------------------------------
+  task automatic peak_part(input bit mixed, output longint count);
+    longint      start;
+    longint      window_start;
+    int          taken_start;
+    int          slice;
+    int          stages;
+    for (int i = 0; i < 3800; i++) begin
+      slice  = i % SLICES;
+      stages = mixed ? (((i + i / SLICES) % 2 == 0) ? 3 : 1) : 2;
+      void'(push_job(flow_of(slice, (i / SLICES % 16) * 8 + slice, i / SLICES % 16),
+                     stages, 1'b0));
+    end
+    wait_cycles(350);
+    start = u_model.issue_words;
+    for (int window = 0; window < 3; window++) begin
+      window_start = u_model.issue_words;
+      taken_start  = ingress_taken;
+      wait_cycles(1000);
+      $display("%s window %0d: %0d issue words, %0d jobs taken",
+               mixed ? "mixed" : "two-stage", window, u_model.issue_words - window_start,
+               ingress_taken - taken_start);
+    end
+    count = (u_model.issue_words - start + 1) / 3;
+    if (ingress_queue.size() == 0)
+      fail("peak traffic ran out inside its windows");
+    wait_idle(6000);
+  endtask
+
+  task automatic run_peak();
+    longint two_stage;
+    longint mixed;
+    steady_settings(1);
+    peak_part(1'b0, two_stage);
+    peak_part(1'b1, mixed);
+    $display("two-stage jobs: %0d issue words per 1000 cycles", two_stage);
+    $display("three- and one-stage jobs: %0d issue words per 1000 cycles", mixed);
+    $display("FIGURE peak_issues_per_kcycle %0d", two_stage < mixed ? two_stage : mixed);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Traffic helpers
+  // --------------------------------------------------------------------------
+  logic [31:0] pool[$];
+
+  // Sets 3 and 4 of each slice hold three flows, so a third flow waits.
+  task automatic make_pool(input int per_slice);
+    pool.delete();
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < per_slice; i++)
+        pool.push_back(flow_of(s, (i < 6) ? 3 + i / 3 : random_below(SETS), 1000 + i));
+  endtask
+
+  task automatic push_random(input int count);
+    int stages;
+    int pick;
+    bit gap;
+    for (int i = 0; i < count; i++) begin
+      stages = random_stages();
+      pick   = random_below(pool.size());
+      gap    = random_below(8) == 0;
+      void'(push_job(pool[pick], stages, gap));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sustained workload and idle window
+  // --------------------------------------------------------------------------
+  task automatic run_workload();
+    real         load_start;
+    real         load_end;
+    real         idle_start;
+    real         idle_end;
+    logic [31:0] data;
+    steady_settings(1);
+    lanes_random(800, 1000, 6);
+    host_permille    = 900;
+    ingress_permille = 850;
+    make_pool(12);
+    load_start = $realtime;
+    push_random(2600);
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(400);
+      reg_read(REG_STATUS, data);
+    end
+    wait_ingress_drained(6000);
+    load_end = $realtime;
+    wait_idle(2000);
+    steady_settings(1);
+    wait_cycles(20);
+    idle_start = $realtime;
+    wait_cycles(1000);
+    idle_end = $realtime;
+    check_counters();
+    $display("FIGURE load_start_ns %0d", longint'(load_start));
+    $display("FIGURE load_end_ns %0d", longint'(load_end));
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    $display("FIGURE idle_end_ns %0d", longint'(idle_end));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset alone
+  // --------------------------------------------------------------------------
+  task automatic run_reset_core();
+    logic [31:0] data;
+    logic        error;
+    logic        aborted;
+    int          taken_before;
+    int          waited;
+    steady_settings(1);
+    lanes_random(700, 1000, 5);
+    host_permille = 900;
+    set_lanes(16'hF0F0);
+    make_pool(10);
+    push_random(900);
+    wait_cycles(400);
+
+    // reset while a status read waits for the core
+    fork
+      begin
+        apb_access(1'b0, REG_STATUS, '0, data, error, aborted);
+        if (error !== 1'b1)
+          fail("a status read cut by the core reset ended without apb_pslverr");
+      end
+      begin
+        @(posedge apb_pclk iff (apb_psel === 1'b1 && apb_penable === 1'b1));
+        core_reset_assert();
+      end
+    join
+    wait_cycles(40);
+    taken_before = ingress_taken;
+
+    // first cycles after the reset
+    fork
+      begin
+        core_reset_release();
+      end
+      begin
+        @(posedge core_rst_n);
+        apb_access(1'b0, REG_STATUS, '0, data, error, aborted);
+        $display("status read in the first APB cycle after the core reset: %s",
+                 error ? "apb_pslverr" : $sformatf("%h", data));
+      end
+      begin
+        @(posedge core_rst_n);
+        wait_ready_after_reset(CLEAR_CYCLES + 40);
+        waited = 0;
+        while (ingress_taken == taken_before && waited < 4) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (ingress_taken == taken_before)
+          fail("the job offered through the reset was not taken when ingress_ready rose");
+      end
+    join
+
+    // APB registers kept, core settings taken up
+    reg_check(REG_CTRL,         32'h0000_0001, 32'h0000_0001);
+    reg_check(REG_LANE_ENABLE,  32'h0000_F0F0, 32'h0000_FFFF);
+    reg_check(REG_LANE_APPLIED, 32'h0000_F0F0, 32'h0000_FFFF);
+    reg_check(REG_STATUS, 32'h0003_0000, 32'h0003_0000);
+
+    // traffic resumes
+    push_random(300);
+    wait_idle(8000);
+    check_counters();
+    reg_check(REG_DROPS, 32'h0, 32'hFFFF_FFFF);
+    reg_check(REG_ERROR, 32'h0, 32'h0000_00F3);
+
+    // reset while idle, and a job at once after it
+    core_reset_assert();
+    wait_cycles(12);
+    void'(push_job(flow_of(1, 9, 77), 2, 1'b0));
+    core_reset_release();
+    wait_ready_after_reset(CLEAR_CYCLES + 40);
+    wait_idle(400);
+    reg_check(REG_JOBS, 32'h1, 32'hFFFF_FFFF);
+    set_lanes(16'hFFFF);
+    push_random(200);
+    wait_idle(4000);
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB reset alone
+  // --------------------------------------------------------------------------
+  task automatic run_reset_apb();
+    logic [31:0] data;
+    logic        error;
+    logic        aborted;
+    int          tries;
+    steady_settings(1);
+    lanes_random(700, 1000, 5);
+    host_permille = 900;
+    set_lanes(16'h0FF0);
+    make_pool(10);
+    push_random(900);
+    wait_cycles(400);
+
+    // reset in a handshake that carries the enable cleared
+    lanes_allowed = 16'hFFFF;
+    fork
+      begin
+        apb_access(1'b1, REG_CTRL, 32'h0, data, error, aborted);
+        apb_access(1'b0, REG_STATUS, '0, data, error, aborted);
+        if (!aborted)
+          fail("the status read was not cut by the APB reset");
+      end
+      begin
+        @(posedge apb_pclk iff (apb_psel === 1'b1 && apb_penable === 1'b1 &&
+                                apb_pwrite === 1'b0));
+        apb_reset_assert();
+      end
+    join
+    repeat (12) @(posedge apb_pclk);
+    apb_reset_release();
+
+    // an access in the first cycle after the reset
+    reg_check(REG_CTRL, 32'h0000_0001, 32'hFFFF_FFFF);
+    reg_check(REG_LANE_ENABLE, 32'h0000_FFFF, 32'hFFFF_FFFF);
+    tries = 0;
+    do begin
+      reg_read(REG_LANE_APPLIED, data);
+      tries++;
+    end while (data[15:0] !== 16'hFFFF && tries < 10);
+    if (data[15:0] !== 16'hFFFF)
+      fail($sformatf("LANE_APPLIED reads %h after the APB reset", data));
+    reg_check(REG_STATUS, 32'h0003_0000, 32'h0003_0000);
+    if (tries > 1)
+      $display("note: LANE_APPLIED took %0d reads after the APB reset", tries);
+
+    // work goes on
+    push_random(300);
+    wait_idle(8000);
+    check_counters();
+    reg_check(REG_DROPS, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Error status and bad completions
+  // --------------------------------------------------------------------------
+  function automatic int job_of(input logic [14:0] op0);
+    return u_model.find_job(op0);
+  endfunction
+
+  task automatic wait_issued(input logic [14:0] op0, input int limit);
+    int waited;
+    int jn;
+    waited = 0;
+    jn     = job_of(op0);
+    while ((jn < 0 || !u_model.jobs[jn].issued) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+      jn = job_of(op0);
+    end
+    if (jn < 0 || !u_model.jobs[jn].issued)
+      fail($sformatf("job with op %h was never issued", op0));
+  endtask
+
+  // A completion that copies a held job's tag with some fields changed
+  function automatic logic [31:0] tag_of(input logic [14:0] op0, input int stage,
+                                         input logic flip_way);
+    int jn;
+    jn = job_of(op0);
+    return make_cpl(u_model.jobs[jn].handle, stage, u_model.jobs[jn].way ^ flip_way,
+                    u_model.jobs[jn].seq, 8'h00, 8'h00);
+  endfunction
+
+  function automatic int lane_of(input logic [14:0] op0);
+    return u_model.jobs[job_of(op0)].lane;
+  endfunction
+
+  task automatic run_errors();
+    logic [14:0] op;
+    logic [14:0] chained[SLICES];
+    logic [14:0] gapped[SLICES];
+    logic [31:0] expect_error;
+    int          drops;
+    int          lane;
+    int          jn;
+
+    steady_settings(2);
+    expect_error = '0;
+    drops        = 0;
+
+    // Early retires on every lane, from stage 0 and from stage 1 in every
+    // slice. Each slice must then take exactly its depth on the lane again,
+    // which shows that every early retire gave its slot back.
+    for (lane = 0; lane < LANES; lane++) begin
+      set_lanes(16'h1 << lane);
+      for (int stage = 0; stage < 2; stage++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          op = push_job(flow_of(s, 20 + s, stage), 3, 1'b0);
+          plan_error(s, op | 15'(stage << 13), 8'h80 | 8'(32 * stage + 4 * lane + s));
+        end
+        wait_idle(600);
+        error_valid <= '0;
+      end
+      fill_lane(lane, 5);
+    end
+    set_lanes(16'hFFFF);
+
+    // completions on free handles, one used before and one never used
+    jn = u_model.jobs.size() - 1;
+    inject(2, make_cpl(u_model.jobs[jn].handle, 0, u_model.jobs[jn].way,
+                       u_model.jobs[jn].seq, 8'h00, 8'h00));
+    for (int s = 0; s < SLICES; s++)
+      inject(4 * s + 1, make_cpl({2'(s), 7'h25 + 7'(s)}, 0, 1'b0, 4'(s), 8'h00, 8'h5C));
+    drops += SLICES + 1;
+    expect_error[ERROR_FREE_HANDLE] = 1'b1;
+    wait_cycles(40);
+    reg_check(REG_DROPS, drops, 32'hFFFF_FFFF);
+    reg_check(REG_ERROR, expect_error, 32'h0000_00F3);
+
+    // jobs held in flight in every slice
+    lane_hold <= 16'hFFFF;
+    for (int s = 0; s < SLICES; s++) begin
+      chained[s] = push_job(flow_of(s, 60, 9), 2, 1'b0);
+      gapped[s]  = push_job(flow_of(s, 61, 9), 1, 1'b1);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      wait_issued(chained[s], 200);
+      wait_issued(gapped[s], 200);
+    end
+
+    // stages that the chain does not have
+    for (int s = 0; s < SLICES; s++) begin
+      inject(lane_of(chained[s]), tag_of(chained[s], 2, 1'b0));
+      inject(lane_of(chained[s]), tag_of(chained[s], 3, 1'b0));
+      inject(lane_of(gapped[s]),  tag_of(gapped[s],  2, 1'b0));
+      inject(lane_of(gapped[s]),  tag_of(gapped[s],  1, 1'b0));
+    end
+    drops += 4 * SLICES;
+    expect_error[ERROR_BAD_STAGE] = 1'b1;
+    wait_cycles(40);
+    reg_check(REG_DROPS, drops, 32'hFFFF_FFFF);
+    reg_check(REG_ERROR, expect_error, 32'h0000_00F3);
+
+    // A wrong way on the chained job, and its final stage from a wrong lane
+    // on the gapped one. Neither may change state or reach the host.
+    for (int s = 0; s < SLICES; s++) begin
+      inject(lane_of(chained[s]), tag_of(chained[s], 0, 1'b1));
+      inject((lane_of(gapped[s]) + 1) % LANES, tag_of(gapped[s], 0, 1'b0));
+      wait_cycles(40);
+      expect_error[ERROR_REJECT + s] = 1'b1;
+      reg_check(REG_ERROR, expect_error, 32'h0000_00F3);
+    end
+    reg_check(REG_DROPS, drops, 32'hFFFF_FFFF);
+    if (u_model.live != 2 * SLICES)
+      fail($sformatf("%0d jobs open after rejected completions, expected %0d",
+                     u_model.live, 2 * SLICES));
+
+    // the real completions still retire every job
+    lane_hold <= '0;
+    wait_idle(600);
+    reg_check(REG_STATUS, 32'h0, 32'h0000_03FF);
+
+    // write one to clear, bit by bit
+    reg_write(REG_ERROR, 32'h0);
+    reg_check(REG_ERROR, expect_error, 32'h0000_00F3);
+    for (int b = 0; b < 8; b++) begin
+      if (!expect_error[b])
+        continue;
+      reg_write(REG_ERROR, 32'h1 << b);
+      expect_error[b] = 1'b0;
+      reg_check(REG_ERROR, expect_error, 32'h0000_00F3);
+    end
+    reg_write(REG_ERROR, 32'hFFFF_FFFF);
+    reg_check(REG_ERROR, 32'h0, 32'h0000_00F3);
+    reg_check(REG_DROPS, drops, 32'hFFFF_FFFF);
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A lane that stops taking words
+  // --------------------------------------------------------------------------
+  // Traffic goes to one slice at a time, so that its jobs block on the lane.
+  task automatic run_stopped_lane();
+    int lane;
+    int waited;
+    steady_settings(1);
+    for (int l = 0; l < LANES; l++)
+      lane_delay_max[l] <= 3;
+    for (int s = 0; s < SLICES; s++) begin
+      lane = 4 + 3 * s;
+      pool.delete();
+      for (int i = 0; i < 8; i++)
+        pool.push_back(flow_of(s, 10 * i + s, 30 + i));
+      push_random(300);
+      wait_cycles(150);
+      lane_ready_mode[lane] <= READY_STOP;
+      push_random(1200);
+
+      // the lane fills and the ingress stops
+      waited = 0;
+      while (ingress_stall < 300 && waited < 5000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (ingress_stall < 300)
+        fail($sformatf("the ingress never stopped behind stopped lane %0d", lane));
+      for (int l = 0; l < LANES; l++)
+        if (l != lane && u_model.lane_live[l] != 0)
+          fail($sformatf("lane %0d still has %0d jobs open while the ingress waits",
+                         l, u_model.lane_live[l]));
+      if (u_model.waiting_issue == 0)
+        fail("no job waits behind the stopped lane");
+      $display("slice %0d: lane %0d stopped, %0d jobs wait to be issued",
+               s, lane, u_model.waiting_issue);
+
+      // everything resumes
+      lane_ready_mode[lane] <= READY_ALWAYS;
+      wait_idle(10000);
+    end
+
+    // Each lane in turn stops with words of all four slices behind it, so
+    // every slice queue runs deep and the lane's arbiter takes turns.
+    for (int l = 0; l < LANES; l++) begin
+      set_lanes(16'h1 << l);
+      lane_ready_mode[l] <= READY_STOP;
+      for (int i = 0; i < QUEUE_DEPTH * SLICES; i++)
+        void'(push_job(flow_of(i % SLICES, 64 + l, 40 + i / SLICES % 2), 1, 1'b0));
+      wait_cycles(60);
+      lane_ready_mode[l] <= READY_ALWAYS;
+      wait_idle(1000);
+    end
+    set_lanes(16'hFFFF);
+
+    make_pool(8);
+    push_random(300);
+    wait_idle(3000);
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ordering cases
+  // --------------------------------------------------------------------------
+  task automatic run_order();
+    localparam int DRAIN = 9;
+    logic [14:0] ops[$];
+    logic [31:0] flow;
+    logic [31:0] flows[$];
+    logic [31:0] data;
+    int          jn;
+    int          first;
+    bit          done;
+    int          waited;
+    int          lane;
+
+    steady_settings(2);
+
+    // host held while the lane completes two jobs of one flow
+    host_hold = 1'b1;
+    flow = flow_of(0, 11, 1);
+    ops.delete();
+    for (int i = 0; i < 3; i++)
+      ops.push_back(push_job(flow, 2, 1'b0));
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      done = 1'b1;
+      foreach (ops[i]) begin
+        jn = job_of(ops[i]);
+        if (jn < 0 || !u_model.jobs[jn].final_seen)
+          done = 1'b0;
+      end
+    end while (!done && waited < 500);
+    if (!done)
+      fail("jobs did not complete on their lane while the host waited");
+    wait_cycles(30);
+    host_hold = 1'b0;
+    wait_idle(400);
+
+    // back-to-back jobs of one new flow share one entry
+    flow = flow_of(3, 77, 2);
+    ops.delete();
+    for (int i = 0; i < 6; i++)
+      ops.push_back(push_job(flow, 1 + i % 2, 1'b0));
+    wait_idle(600);
+    first = job_of(ops[0]);
+    foreach (ops[i]) begin
+      jn = job_of(ops[i]);
+      if (u_model.jobs[jn].way != u_model.jobs[first].way ||
+          u_model.jobs[jn].seq != 4'(i))
+        fail($sformatf("job %0d of a new flow got way %0d seq %0d", i,
+                       u_model.jobs[jn].way, u_model.jobs[jn].seq));
+    end
+
+    // the last free slot taken by two jobs of one flow a cycle apart
+    for (int s = 0; s < SLICES; s++) begin
+      lane = 11 - 2 * s;
+      set_lanes(16'h1 << lane);
+      lane_hold[lane] <= 1'b1;
+      for (int i = 0; i < QUEUE_DEPTH - 1; i++)
+        void'(push_job(flow_of(s, 90 + i, 3), 3, 1'b0));
+      waited = 0;
+      while (u_model.slot_count[s][lane] < QUEUE_DEPTH - 1 && waited < 300) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      u_model.clear_peaks();
+      flow = flow_of(s, 100, 3);
+      void'(push_job(flow, 3, 1'b0));
+      void'(push_job(flow, 3, 1'b0));
+      void'(push_job(flow_of(s, 101, 3), 1, 1'b0));
+      wait_cycles(200);
+      if (u_model.slot_peak[s][lane] != QUEUE_DEPTH || u_model.waiting_issue != 2)
+        fail($sformatf("slice %0d: slots %0d (peak %0d) with %0d jobs waiting, expected %0d and 2",
+                       s, u_model.slot_count[s][lane], u_model.slot_peak[s][lane],
+                       u_model.waiting_issue, QUEUE_DEPTH));
+      lane_hold[lane] <= 1'b0;
+      wait_idle(1000);
+      if (u_model.slot_peak[s][lane] > QUEUE_DEPTH)
+        fail($sformatf("slice %0d went past its slots on lane %0d", s, lane));
+    end
+
+    // a chain with a gap has one stage
+    for (int i = 0; i < 4; i++)
+      void'(push_job(flow_of(i, 50, 4), 1, 1'b1));
+    wait_idle(400);
+
+    // enable cleared with work in flight on the lane
+    set_lanes(16'h1 << DRAIN);
+    lane_hold[DRAIN] <= 1'b1;
+    flows.delete();
+    for (int s = 0; s < 3; s++) begin
+      flows.push_back(flow_of(s, 120 + s, 5));
+      void'(push_job(flows[s], 3, 1'b0));
+    end
+    wait_cycles(60);
+    set_lanes(16'hFFFF & ~(16'h1 << DRAIN));
+    foreach (flows[i])
+      for (int k = 0; k < 2; k++)
+        void'(push_job(flows[i], 1 + k, 1'b0));
+    for (int i = 0; i < 6; i++)
+      void'(push_job(flow_of(i % SLICES, 30 + i, 6), 2, 1'b0));
+    wait_cycles(100);
+    reg_check(REG_LANE_BUSY, 32'h1 << DRAIN, 32'h1 << DRAIN);
+    if (u_model.lane_live[DRAIN] != 9)
+      fail($sformatf("lane %0d has %0d jobs, expected 9", DRAIN, u_model.lane_live[DRAIN]));
+    lane_hold[DRAIN] <= 1'b0;
+    wait_idle(1000);
+    reg_check(REG_LANE_BUSY, 32'h0, 32'h0000_FFFF);
+    foreach (flows[i])
+      void'(push_job(flows[i], 2, 1'b0));
+    wait_idle(600);
+    reg_read(REG_LANE_BUSY, data);
+    set_lanes(16'hFFFF);
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random traffic
+  // --------------------------------------------------------------------------
+  task automatic run_random();
+    int          lane;
+    int          taken;
+    logic [15:0] mask;
+    logic [31:0] data;
+    steady_settings(1);
+    make_pool(12);
+    for (int phase = 0; phase < 10; phase++) begin
+      if (phase % 3 == 1)
+        lanes_random(30, 250, 12);
+      else
+        lanes_random(300, 1000, 12);
+      lane_error_permille <= random_below(2) == 0 ? 0 : 25;
+      host_permille        = 500 + random_below(501);
+      ingress_permille     = 400 + random_below(601);
+      push_random(350);
+
+      // a lane or the host holds its completions for a while
+      case (random_below(3))
+        0: begin
+          lane = random_below(LANES);
+          lane_hold[lane] <= 1'b1;
+          wait_cycles(150 + random_below(200));
+          lane_hold[lane] <= 1'b0;
+        end
+        1: begin
+          wait_cycles(random_below(200));
+          host_hold = 1'b1;
+          wait_cycles(200 + random_below(300));
+          host_hold = 1'b0;
+        end
+        default: wait_cycles(random_below(100));
+      endcase
+
+      // few lanes for a while, so queues run deep
+      if (phase == 2 || phase == 6) begin
+        mask = 16'h1 << random_below(LANES);
+        mask = mask | (16'h1 << random_below(LANES));
+        set_lanes(mask);
+        wait_cycles(400);
+        set_lanes(16'hFFFF);
+      end
+
+      // dispatcher disabled under traffic
+      if (phase == 4) begin
+        reg_write(REG_CTRL, 32'h0);
+        reg_check(REG_STATUS, 32'h0, 32'h0002_0000);
+        taken = ingress_taken;
+        wait_cycles(200);
+        if (ingress_taken != taken)
+          fail("jobs were taken while the dispatcher was disabled");
+        reg_write(REG_CTRL, 32'h1);
+        reg_read(REG_STATUS, data);
+      end
+
+      wait_ingress_drained(10000);
+      if (phase % 3 == 2)
+        wait_idle(10000);
+    end
+    wait_idle(10000);
+    fill_handles(11);
+    check_counters();
+    reg_check(REG_DROPS, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+  task automatic run_apb();
+    logic [31:0] data;
+    logic        error;
+    logic        aborted;
+    logic [11:0] unmapped[$];
+    logic [11:0] read_only[$];
+    logic [31:0] original;
+    logic [14:0] ops[$];
+    int          waited;
+    bit          done;
+    localparam int LANE = 13;
+
+    steady_settings(1);
+
+    // values after reset
+    reg_check(REG_ID,           ID_VALUE,      32'hFFFF_FFFF);
+    reg_check(REG_CTRL,         32'h0000_0001, 32'hFFFF_FFFF);
+    reg_check(REG_LANE_ENABLE,  32'h0000_FFFF, 32'hFFFF_FFFF);
+    reg_check(REG_STATUS,       32'h0003_0000, 32'h0003_03FF);
+    reg_check(REG_ERROR,        32'h0,         32'h0000_00F3);
+    reg_check(REG_JOBS,         32'h0,         32'hFFFF_FFFF);
+    reg_check(REG_RETIRES,      32'h0,         32'hFFFF_FFFF);
+    reg_check(REG_DROPS,        32'h0,         32'hFFFF_FFFF);
+    reg_check(REG_LANE_BUSY,    32'h0,         32'h0000_FFFF);
+    reg_check(REG_LANE_APPLIED, 32'h0000_FFFF, 32'h0000_FFFF);
+
+    // byte lanes of the address are ignored
+    reg_check(12'h001, ID_VALUE, 32'hFFFF_FFFF);
+    reg_check(12'h006, 32'h0000_0001, 32'h0000_0001);
+    reg_check(12'h00B, 32'h0000_FFFF, 32'h0000_FFFF);
+
+    // addresses outside the map
+    unmapped = '{12'h00C, 12'h02C, 12'h030, 12'h040, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      apb_access(1'b0, unmapped[i], '0, data, error, aborted);
+      if (error !== 1'b1)
+        fail($sformatf("read of unmapped %h ended without apb_pslverr", unmapped[i]));
+      apb_access(1'b1, unmapped[i], 32'hFFFF_FFFF, data, error, aborted);
+      if (error !== 1'b1)
+        fail($sformatf("write of unmapped %h ended without apb_pslverr", unmapped[i]));
+    end
+
+    // read-only registers ignore writes
+    read_only = '{REG_ID, REG_STATUS, REG_JOBS, REG_RETIRES, REG_DROPS, REG_LANE_BUSY,
+                  REG_LANE_APPLIED};
+    foreach (read_only[i]) begin
+      reg_read(read_only[i], original);
+      reg_write(read_only[i], ~original);
+      reg_check(read_only[i], original, 32'hFFFF_FFFF);
+    end
+
+    // read and write registers
+    reg_write(REG_LANE_ENABLE, 32'h0000_A5A5);
+    reg_check(REG_LANE_ENABLE, 32'h0000_A5A5, 32'h0000_FFFF);
+    reg_write(REG_LANE_ENABLE, 32'h0000_5A5A);
+    reg_check(REG_LANE_ENABLE, 32'h0000_5A5A, 32'h0000_FFFF);
+    lanes_allowed = 16'hFFFF;
+    set_lanes(16'h3C3C);
+
+    // disabled dispatcher takes no job
+    reg_write(REG_CTRL, 32'h0);
+    reg_check(REG_CTRL, 32'h0, 32'h0000_0001);
+    reg_check(REG_STATUS, 32'h0001_0000, 32'h0003_0000);
+    void'(push_job(flow_of(2, 5, 1), 2, 1'b0));
+    wait_cycles(100);
+    if (ingress_taken != 0)
+      fail("a job was taken while CTRL.enable was 0");
+    reg_write(REG_CTRL, 32'h1);
+    reg_check(REG_STATUS, 32'h0003_0000, 32'h0003_0000);
+    wait_idle(400);
+
+    // counters
+    make_pool(6);
+    push_random(37);
+    wait_idle(2000);
+    reg_check(REG_JOBS,    32'd38, 32'hFFFF_FFFF);
+    reg_check(REG_RETIRES, 32'd38, 32'hFFFF_FFFF);
+    for (int i = 0; i < 3; i++)
+      inject(i, make_cpl(9'h010 + 9'(i), 0, 1'b0, 4'd0, 8'h00, 8'h00));
+    wait_cycles(40);
+    reg_check(REG_DROPS, 32'd3, 32'hFFFF_FFFF);
+    reg_check(REG_ERROR, 32'h1, 32'h0000_00F3);
+    reg_write(REG_ERROR, 32'h1);
+    reg_check(REG_ERROR, 32'h0, 32'h0000_00F3);
+
+    // handles in use and lane busy with jobs held on one lane
+    set_lanes(16'h1 << LANE);
+    lane_hold[LANE] <= 1'b1;
+    for (int i = 0; i < 5; i++)
+      void'(push_job(flow_of(i % SLICES, 70 + i, 2), 1 + i % 3, 1'b0));
+    waited = 0;
+    while (u_model.lane_live[LANE] < 5 && waited < 300) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    reg_check(REG_STATUS,    32'h0003_0005, 32'h0003_03FF);
+    reg_check(REG_LANE_BUSY, 32'h1 << LANE, 32'h0000_FFFF);
+    lane_hold[LANE] <= 1'b0;
+    wait_idle(600);
+    reg_check(REG_STATUS,    32'h0003_0000, 32'h0003_03FF);
+    reg_check(REG_LANE_BUSY, 32'h0, 32'h0000_FFFF);
+    set_lanes(16'hFFFF);
+
+    // A completed one-stage job holds nothing on its lane, even while its
+    // completion waits at the top behind a full waiting room.
+    host_hold = 1'b1;
+    set_lanes(16'h00FF);
+    for (int i = 0; i < 8; i++)
+      for (int s = 0; s < SLICES; s++)
+        void'(push_job(flow_of(s, 30 + i, 9), 1, 1'b0));
+    wait_cycles(200);
+    set_lanes(16'h1 << LANE);
+    ops.delete();
+    for (int s = 0; s < SLICES; s++)
+      ops.push_back(push_job(flow_of(s, 40, 9), 1, 1'b0));
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      done = 1'b1;
+      foreach (ops[i])
+        if (job_of(ops[i]) < 0 || !u_model.jobs[job_of(ops[i])].final_seen)
+          done = 1'b0;
+    end while (!done && waited < 400);
+    if (!done)
+      fail($sformatf("lane %0d did not complete its jobs while the host waited", LANE));
+    wait_cycles(10);
+    reg_check(REG_LANE_BUSY, 32'h0, 32'h1 << LANE);
+    host_hold = 1'b0;
+    wait_idle(1000);
+    reg_check(REG_LANE_BUSY, 32'h0, 32'h0000_FFFF);
+    set_lanes(16'hFFFF);
+
+    fill_handles(8);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+  string  test;
+  int     seed_value;
+  int     watchdog_cycles;
+
+  initial begin
+    lanes_allowed  = 16'hFFFF;
+    inject_request = '0;
+    lane_hold      = '0;
+    pass_ids       = '0;
+    error_valid    = '0;
+    error_ops      = '0;
+    error_statuses = '0;
+    for (int l = 0; l < LANES; l++)
+      inject_word[l] = '0;
+    next_id        = 0;
+    next_requester = 16'h0;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "latency";
+    if (!$value$plusargs("seed=%d", seed_value))
+      seed_value = 1;
+    keep_going  = $test$plusargs("keep_going");
+    seed        = 32'(seed_value) * 32'h2545_F491 + 32'h1F;
+    rng         = rng_step(seed);
+    ingress_rng = rng_step(seed ^ 32'h0BAD_F00D);
+    host_rng    = rng_step(seed ^ 32'h600D_CAFE);
+    flow_salt   = 23'(rng_step(rng ^ 32'h5A17));
+    steady_settings(1);
+
+    case (test)
+      "rate", "peak", "random", "stopped_lane", "workload": watchdog_cycles = 40000;
+      "errors":                                             watchdog_cycles = 40000;
+      default:                                              watchdog_cycles = 25000;
+    endcase
+    fork
+      begin
+        #(watchdog_cycles * core_period);
+        fail($sformatf("watchdog: run %s still going after %0d cycles", test, cycle));
+        $finish;
+      end
+    join_none
+
+    // power-up reset, both domains, clocks running
+    repeat (10) @(posedge apb_pclk);
+    apb_reset_release();
+    core_reset_release();
+    wait_ready_after_reset(CLEAR_CYCLES + 60);
+    reg_check(REG_STATUS, 32'h0003_0000, 32'h0003_0000);
+    skew_rng  = rng_step(seed ^ 32'h5EED_0F5E);
+    skew_vary = test != "latency" && test != "reset_core";
+
+    case (test)
+      "latency":      run_latency();
+      "rate":         run_rate();
+      "peak":         run_peak();
+      "workload":     run_workload();
+      "reset_core":   run_reset_core();
+      "reset_apb":    run_reset_apb();
+      "errors":       run_errors();
+      "stopped_lane": run_stopped_lane();
+      "order":        run_order();
+      "random":       run_random();
+      "apb":          run_apb();
+      default:        fail($sformatf("unknown run %s", test));
+    endcase
+
+    wait_idle(4000);
+    if (u_model.live != 0 || u_model.waiting_issue != 0)
+      fail($sformatf("%0d jobs never completed", u_model.live));
+    $display("run %s: %0d jobs, %0d issue words, %0d cycles",
+             test, ingress_taken, u_model.issue_words, cycle);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL %0d checks failed", failures);
+      if (keep_going)
+        $error("%0d checks failed", failures);
+    end
+    $finish;
+  end
+
+endmodule
