@@ -69,7 +69,7 @@ images: jdu_top-place
 # ----------------------------------------------------------------------------
 ci:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(BUILD)/signoff_function_$$level || exit 1; \
 	done
 	$(MAKE) jdu_slice-place
