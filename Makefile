@@ -80,6 +80,7 @@ ci:
 # Protocol models (outside CI)
 # ----------------------------------------------------------------------------
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model model
 
 clean:

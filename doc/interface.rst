@@ -194,6 +194,13 @@ S is handled in this order.
    completion is sent with the requester tag, S, k and seq, and the handle is
    freed.
 
+A lane must return each issue tag exactly once and only tags it was given.
+The dispatcher cannot tell a stray completion from a real one in two cases,
+which the protocol model shows. A completion on a free handle that is read
+after the ingress has given the handle to a new job acts on that job. A tag
+returned twice can reach the slice after its job has retired while another
+job of the same flow holds the entry on that lane, and it is then accepted.
+
 3.5 Host completions
 --------------------
 
@@ -244,8 +251,8 @@ Host completions of one flow         In the order of the final completions on
 Host completions of different flows  Order free.
 Completion on a handle being retired The completion is dropped if it reaches
                                      the top after the slice accepted the
-                                     retire, and rejected by the slice
-                                     otherwise.
+                                     retire. Sent earlier, it is a second
+                                     completion of one tag (section 3.4).
 A reused handle                      Handle values repeat; two jobs never
                                      hold one handle at once.
 APB write and status read            Served in APB order; a read after a

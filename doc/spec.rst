@@ -196,9 +196,12 @@ Belyaev's study of DSP core performance against instruction pipeline depth
 (section II), an operation on the same set at distance
 1, 2 or 3 would stall for 3, 2 or 1 cycles. The bypass serves all three
 distances, from S3 and the two write history registers H1 and H2, so
-back-to-back operations on one flow never stall. Only JOB operations change a
-tag or a valid bit, so the tag match of a forwarded way is the compare made in
-S1 against the newest JOB that wrote that way. A read and a write of one row
+back-to-back operations on one flow never stall. S1 compares the flow tag
+with the tag that a JOB in S2 will write and with the tags held in S3 and H1,
+whatever operation wrote them, so the tag match of a forwarded way never
+rests on an SRAM read that met a write. The pipeline model found that a match
+taken only from JOB writers fails when the write at distance 3 is a RETIRE
+(``model/README.rst``). A read and a write of one row
 in the same cycle return an unknown value in the SRAM model, so any use of
 such data shows in a four-state simulation.
 
