@@ -22,9 +22,8 @@ The engine lanes must be reset together with the core domain. A handle is
 free again after a core reset, so a completion of a job issued before the
 reset could not be told apart from one of a new job on the same handle. Each
 lane must return every issue tag exactly once and unchanged, and no tag that
-it was not given. Stage order
-within a flow holds for stages after stage 0 only if each lane completes in
-issue order. A lane that stops taking words stops every later job of the
+it was not given. Stage order within a flow holds for stages after stage 0
+only if each lane completes in issue order. A lane that stops taking words stops every later job of the
 slices that have work for it, and then the ingress; completions keep flowing.
 
 3 Software
