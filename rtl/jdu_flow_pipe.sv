@@ -578,10 +578,20 @@ module jdu_flow_pipe
       end
     end
 
+    // Checks start once the reset has been seen, so that a random start
+    // before the reset has acted is not judged.
+    bit checks_armed = 1'b0;
+
+    always_ff @(posedge core_clk) begin
+      if (rst_n === 1'b0) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
     // Stated as a step, so that a random start before the reset has acted
     // is not taken for an overflow.
     a_slot_bound: assert property (
-      @(posedge core_clk) disable iff (rst_n !== 1'b1)
+      @(posedge core_clk) disable iff (!checks_armed || rst_n !== 1'b1)
       slot_count[lane] <= FULL_SLOTS |=> slot_count[lane] <= FULL_SLOTS);
   end
 

@@ -109,11 +109,21 @@ module jdu_ingress_pool (
     .count (in_use)
   );
 
+  // Checks start once the reset has been seen, so that a random start
+  // before the reset has acted is not judged.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
   a_release_in_use: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     release_valid |-> !free_map[release_handle]);
 
 endmodule

@@ -89,8 +89,18 @@ module jdu_lane_xbar
       .issued      (issued)
     );
 
+    // Checks start once the reset has been seen, so that a random start
+    // before the reset has acted is not judged.
+    bit checks_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (rst_n === 1'b0) begin
+        checks_armed <= 1'b1;
+      end
+    end
+
     a_one_head: assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       $onehot0(head_live));
   end
 

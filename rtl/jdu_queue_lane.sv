@@ -109,13 +109,23 @@ module jdu_queue_lane
     end
   end
 
+  // Checks start once the reset has been seen, so that a random start
+  // before the reset has acted is not judged.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
   a_grant_not_empty: assert property (
-    @(posedge core_clk) disable iff (rst_n !== 1'b1) grant |-> not_empty);
+    @(posedge core_clk) disable iff (!checks_armed || rst_n !== 1'b1) grant |-> not_empty);
 
   a_write_not_full: assert property (
-    @(posedge core_clk) disable iff (rst_n !== 1'b1) write |-> (fill != FULL_COUNT) || grant);
+    @(posedge core_clk) disable iff (!checks_armed || rst_n !== 1'b1) write |-> (fill != FULL_COUNT) || grant);
 
 endmodule

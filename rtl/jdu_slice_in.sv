@@ -185,15 +185,25 @@ module jdu_slice_in
 
   assign busy = job_valid_q | cpl_valid_q | (job_commit_ptr != job_write_ptr) | cpl_stored;
 
+  // Checks start once the reset has been seen, so that a random start
+  // before the reset has acted is not judged.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_n === 1'b0) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
   a_job_fifo_room: assert property (
-    @(posedge core_clk) disable iff (rst_n !== 1'b1)
+    @(posedge core_clk) disable iff (!checks_armed || rst_n !== 1'b1)
     job_valid_q |-> (job_write_ptr - job_commit_ptr) != (JOB_PTR_BITS+1)'(JOB_FIFO_DEPTH));
 
   a_cpl_fifo_room: assert property (
-    @(posedge core_clk) disable iff (rst_n !== 1'b1)
+    @(posedge core_clk) disable iff (!checks_armed || rst_n !== 1'b1)
     cpl_valid_q |-> (cpl_fill != CPL_FILL_BITS'(CPL_FIFO_DEPTH)) || cpl_take);
 
 endmodule
