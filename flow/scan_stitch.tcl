@@ -180,6 +180,12 @@ foreach {clock members} $groups share $shares {
     }
     $load disconnect
     $load connect $previous
+
+    # A tie net that still holds other constant outputs keeps the port's
+    # name, and a netlist written later would join it to the port again.
+    if { $net != "NULL" && [$net getName] == "scan_out\[$index\]" } {
+      $net rename "scan_tie_$index"
+    }
     if { $net != "NULL" && [llength [$net getBTerms]] == 0 && \
          [llength [$net getITerms]] <= 1 } {
       foreach iterm [$net getITerms] {
