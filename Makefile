@@ -67,14 +67,22 @@ images: jdu_top-place
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# The top's function checks run beside the slice's checks and layout.
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
 ci:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	    --out $(BUILD)/signoff_function_$$level || exit 1; \
-	done
-	$(MAKE) jdu_slice-place
-	$(MAKE) equiv-jdu_slice
-	$(MAKE) early
+	signoff run signoff/jdu_top.toml --only $(FUNCTION_CHECKS) -j $(THREADS) \
+	  --out $(BUILD)/signoff_function_jdu_top > $(BUILD)/ci_function_jdu_top.log 2>&1 & \
+	top=$$!; \
+	signoff run signoff/jdu_slice.toml --only $(FUNCTION_CHECKS) -j $(THREADS) \
+	  --out $(BUILD)/signoff_function_jdu_slice && \
+	$(MAKE) jdu_slice-place && \
+	$(MAKE) equiv-jdu_slice && \
+	$(MAKE) early; \
+	status=$$?; \
+	wait $$top; top_status=$$?; \
+	cat $(BUILD)/ci_function_jdu_top.log; \
+	test $$status -eq 0 && test $$top_status -eq 0
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
