@@ -14,7 +14,7 @@ define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.432 -spacing 0.096 -pitch 5.40 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 5.40 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -32,6 +32,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 define_pdn_grid -name sram -macro -cells [lsort -unique $srams] -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid sram -layer M5 -width 0.240 -spacing 0.072 -pitch 2.16 -offset 0.300
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.300
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
