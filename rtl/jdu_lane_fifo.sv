@@ -99,12 +99,18 @@ module jdu_lane_fifo
     .count (stored)
   );
 
-  // Checks start once the reset has been seen, so that a random start
-  // before the reset has acted is not judged.
-  bit checks_armed = 1'b0;
+  // Checks start once the reset has been held for four cycles. A random
+  // start can show the reset low for a cycle or two before it has acted.
+  bit [2:0] reset_cycles = '0;
+  bit       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+    if (rst_n !== 1'b0) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd7) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
       checks_armed <= 1'b1;
     end
   end

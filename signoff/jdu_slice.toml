@@ -7,6 +7,8 @@ design  = "designs/jdu_slice.json"
 
 [files]
 synth = "build/jdu_slice/synth/synth.v"
+def   = "build/jdu_slice/results/asap7/jdu_slice/base/6_final.def"
+gds   = "build/jdu_slice/results/asap7/jdu_slice/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -43,3 +45,15 @@ input_ns  = [0.0, 0.667]
 output_ns = [0.0, 0.667]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
+
+# Activity of the top's workload, over its load window
+[power]
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
+
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = ["retire_result[26]", "retire_result[27]"]
+reason = "bits 27:26 of the host completion word, which the word format holds at zero"
