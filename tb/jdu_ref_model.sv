@@ -98,6 +98,7 @@ module jdu_ref_model
   int           lane_live[LANES];
   int           slot_count[SLICES][LANES];
   int           slot_peak[SLICES][LANES];
+  longint       stray_cycle;
 
   // --------------------------------------------------------------------------
   // Port snapshot of the last tick
@@ -432,8 +433,10 @@ module jdu_ref_model
     logic [15:0] requester;
     int          jn;
 
-    if (bad)
+    if (bad) begin
+      stray_cycle = t;
       return;
+    end
     handle = word[8:0];
     stage  = int'(word[10:9]);
     status = word[23:16];
@@ -526,6 +529,7 @@ module jdu_ref_model
     flush();
     issue_words        = 0;
     latency_max        = 0;
+    stray_cycle        = 0;
     for (int s = 0; s < SLICES; s++)
       slice_ops[s] = 0;
     clear_peaks();

@@ -962,6 +962,143 @@ module jdu_tb;
     return u_model.jobs[job_of(op0)].lane;
   endfunction
 
+  task automatic wait_retired(input logic [14:0] op0, input int limit);
+    int waited;
+    int jn;
+    waited = 0;
+    jn     = job_of(op0);
+    while ((jn < 0 || !u_model.jobs[jn].host_seen) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+      jn = job_of(op0);
+    end
+    if (jn < 0 || !u_model.jobs[jn].host_seen)
+      fail($sformatf("job with op %h never reached the host", op0));
+  endtask
+
+  task automatic check_stray_drop(inout int drops, input logic [31:0] outcome);
+    drops++;
+    reg_check(REG_ERROR, outcome, 32'h0000_00F3);
+    reg_write(REG_ERROR, outcome);
+    reg_check(REG_DROPS, drops, 32'hFFFF_FFFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Completions on the one free handle of slice 0
+  // --------------------------------------------------------------------------
+  // Every other handle of slice 0 is held, so each job J of the slice must
+  // take the free one. A stray completion on it is dropped as a free-handle
+  // completion while no job of the slice is near. Sent close to J's ingress,
+  // it may instead be read after J took the handle, and it then names a
+  // stage that J's chain lacks. Either way it gives exactly one drop and one
+  // error bit, and the outcome changes once along the sweep.
+  localparam int STRAY_FIRST = -6;
+  localparam int STRAY_LAST  = 10;
+
+  task automatic stray_race(inout int drops);
+    localparam int PER_SLICE = HANDLES / SLICES;
+    bit          used[PER_SLICE];
+    logic [8:0]  handle;
+    logic [3:0]  last_seq;
+    logic [14:0] op_j;
+    logic [14:0] op;
+    logic [31:0] outcome;
+    int          found;
+    int          jn;
+    int          waited;
+    int          offset;
+    int          stages;
+    int          lane;
+    int          last_free;
+    int          first_late;
+
+    // every handle of slice 0 but one held
+    lane_hold <= 16'hFFFF;
+    for (int i = 0; i < PER_SLICE - 1; i++)
+      void'(push_job(flow_of(0, 80 + i % 16, 13), 1, 1'b0));
+    waited = 0;
+    while (u_model.live - u_model.waiting_issue < PER_SLICE - 1 && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    wait_cycles(20);
+    foreach (used[h])
+      used[h] = 1'b0;
+    foreach (u_model.jobs[i])
+      if (u_model.jobs[i].issued && !u_model.jobs[i].final_seen && !u_model.jobs[i].lost &&
+          u_model.jobs[i].slice == 0)
+        used[u_model.jobs[i].handle[6:0]] = 1'b1;
+    found = 0;
+    foreach (used[h])
+      if (!used[h]) begin
+        handle = {2'd0, 7'(h)};
+        found++;
+      end
+    if (found != 1)
+      fail($sformatf("slice 0 has %0d free handles with %0d jobs held, expected 1",
+                     found, PER_SLICE - 1));
+    last_seq   = 4'd0;
+    last_free  = -100;
+    first_late = 100;
+
+    for (int step = STRAY_FIRST; step <= STRAY_LAST; step++) begin
+      // no job of slice 0 near
+      lane = (step + 16) % LANES;
+      inject(lane, make_cpl(handle, (step + 8) % 4, step[0], last_seq ^ 4'h8, 8'h3C, 8'h00));
+      wait_cycles(30);
+      check_stray_drop(drops, 32'h1 << ERROR_FREE_HANDLE);
+
+      // close to the ingress of J
+      stages = 1 + (step + 8) % 2;
+      @(posedge core_clk);
+      fork
+        begin
+          wait_cycles(step < 0 ? -step : 0);
+          op_j = push_job(flow_of(0, 33, 13), stages, 1'b0);
+
+          // other slices behind J
+          for (int s = 1; s < SLICES; s++) begin
+            op = push_job(flow_of(s, 33 + step, 13), 1 + (step + s + 8) % 3, 1'b0);
+            pass_ids[op[12:0]] = 1'b1;
+          end
+        end
+        begin
+          wait_cycles(step > 0 ? step : 0);
+          inject(lane, make_cpl(handle, stages, step[1], 4'(step), 8'hC3, 8'h00));
+        end
+      join
+      wait_cycles(30);
+      jn     = job_of(op_j);
+      offset = int'(u_model.stray_cycle - u_model.jobs[jn].t_in);
+      reg_read(REG_ERROR, outcome);
+      outcome &= 32'h0000_00F3;
+      if (outcome == (32'h1 << ERROR_FREE_HANDLE) && offset > last_free)
+        last_free = offset;
+      else if (outcome == (32'h1 << ERROR_BAD_STAGE) && offset < first_late)
+        first_late = offset;
+      $display("stray completion %0d cycles after the ingress of a job on its handle: %s",
+               offset, outcome == 32'h1 ? "free handle" : "bad stage");
+      check_stray_drop(drops, outcome);
+      if (outcome != (32'h1 << ERROR_FREE_HANDLE) && outcome != (32'h1 << ERROR_BAD_STAGE))
+        fail($sformatf("stray completion %0d cycles after the ingress set ERROR %h",
+                       offset, outcome));
+      if (u_model.jobs[jn].handle != handle)
+        fail($sformatf("job took handle %h, the free one is %h", u_model.jobs[jn].handle, handle));
+
+      // J is unaffected
+      pass_ids[op_j[12:0]] = 1'b1;
+      wait_retired(op_j, 400);
+      last_seq = u_model.jobs[jn].seq;
+    end
+
+    if (last_free >= first_late || last_free < -50 || first_late > 50)
+      fail($sformatf("strays dropped as free up to %0d cycles and for a missing stage from %0d",
+                     last_free, first_late));
+    pass_ids  = '0;
+    lane_hold <= '0;
+    wait_idle(3000);
+  endtask
+
   task automatic run_errors();
     logic [14:0] op;
     logic [14:0] chained[SLICES];
@@ -1061,6 +1198,9 @@ module jdu_tb;
     reg_check(REG_ERROR, 32'h0, 32'h0000_00F3);
     reg_check(REG_DROPS, drops, 32'hFFFF_FFFF);
     check_counters();
+
+    stray_race(drops);
+    check_counters();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1122,6 +1262,111 @@ module jdu_tb;
     push_random(300);
     wait_idle(3000);
     check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A job of a flow close behind the flow's retire
+  // --------------------------------------------------------------------------
+  // Job A of a fresh two-stage flow retires, on an error from stage 0 or
+  // after its last stage, and job B of the flow enters at each offset from
+  // A's final completion, so that B meets the RETIRE at every distance in
+  // the slice pipeline. C follows while B is held, and D once all retired.
+  localparam int RACE_GAPS = 16;
+
+  task automatic retire_race(input bit on_error, input int set);
+    logic [31:0] flow;
+    logic [31:0] partner;
+    logic [14:0] op_a;
+    logic [14:0] op_b;
+    logic [14:0] op_c;
+    logic [14:0] op_d;
+    logic [14:0] op_p;
+    int          jn_a;
+    int          jn_b;
+    int          jn_c;
+    int          jn_d;
+    int          waited;
+    int          offset;
+    int          lowest;
+    int          highest;
+    bit          reached[int];
+
+    lowest    = 1000;
+    highest   = -1000;
+    lane_hold <= 16'hFFFF;
+
+    // A partner flow held on way 0 sends each fresh flow of the error sweep
+    // to way 1.
+    if (on_error) begin
+      partner = flow_of(0, set, 199);
+      op_p    = push_job(partner, 1, 1'b0);
+      wait_issued(op_p, 200);
+    end
+
+    for (int gap = 0; gap < RACE_GAPS; gap++) begin
+      flow = flow_of(0, set, 200 + 20 * on_error + gap);
+      op_a = push_job(flow, 2, 1'b0);
+      pass_ids[op_a[12:0]] = 1'b1;
+      if (on_error)
+        plan_error(0, op_a, 8'hA5);
+
+      // A's final stage on the lane
+      waited = 0;
+      jn_a   = job_of(op_a);
+      while ((jn_a < 0 || !u_model.jobs[jn_a].issued ||
+              (!on_error && u_model.jobs[jn_a].outstanding != 1 && !u_model.jobs[jn_a].final_seen))
+             && waited < 200) begin
+        @(posedge core_clk);
+        waited++;
+        jn_a = job_of(op_a);
+      end
+      wait_cycles(gap);
+      op_b = push_job(flow, 1 + gap % 3, 1'b0);
+      op_c = push_job(flow, 2, 1'b0);
+      wait_issued(op_c, 300);
+      error_valid <= '0;
+
+      // B and C share the entry of A
+      jn_b = job_of(op_b);
+      jn_c = job_of(op_c);
+      if (u_model.jobs[jn_b].way != u_model.jobs[jn_a].way || u_model.jobs[jn_b].seq != 4'd1 ||
+          u_model.jobs[jn_c].way != u_model.jobs[jn_a].way || u_model.jobs[jn_c].seq != 4'd2 ||
+          u_model.jobs[jn_c].lane != u_model.jobs[jn_b].lane)
+        fail($sformatf("jobs after a retire: way %0d, then %0d seq %0d lane %0d, then %0d seq %0d lane %0d",
+                       u_model.jobs[jn_a].way, u_model.jobs[jn_b].way, u_model.jobs[jn_b].seq,
+                       u_model.jobs[jn_b].lane, u_model.jobs[jn_c].way, u_model.jobs[jn_c].seq,
+                       u_model.jobs[jn_c].lane));
+      if (on_error && u_model.jobs[jn_a].way != 1'b1)
+        fail($sformatf("flow %h took way 0 beside a busy flow", flow));
+      offset = int'(u_model.jobs[jn_b].t_in - u_model.jobs[jn_a].t_final);
+      reached[offset] = 1'b1;
+      if (offset < lowest)
+        lowest = offset;
+      if (offset > highest)
+        highest = offset;
+
+      pass_ids[op_b[12:0]] = 1'b1;
+      pass_ids[op_c[12:0]] = 1'b1;
+      wait_retired(op_c, 400);
+
+      op_d = push_job(flow, 1, 1'b0);
+      pass_ids[op_d[12:0]] = 1'b1;
+      wait_retired(op_d, 400);
+      jn_d = job_of(op_d);
+      if (u_model.jobs[jn_d].way != u_model.jobs[jn_a].way || u_model.jobs[jn_d].seq != 4'd3)
+        fail($sformatf("job after the flow drained: way %0d seq %0d", u_model.jobs[jn_d].way,
+                       u_model.jobs[jn_d].seq));
+    end
+
+    for (int wanted = 0; wanted <= 12; wanted++)
+      if (!reached.exists(wanted))
+        fail($sformatf("no job entered %0d cycles after its flow's %s completion", wanted,
+                       on_error ? "error" : "final"));
+    $display("jobs entered from %0d to %0d cycles after their flow's %s completion",
+             lowest, highest, on_error ? "error" : "final");
+    pass_ids  = '0;
+    lane_hold <= '0;
+    wait_idle(600);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1239,6 +1484,10 @@ module jdu_tb;
     wait_idle(600);
     reg_read(REG_LANE_BUSY, data);
     set_lanes(16'hFFFF);
+
+    // the next job of a flow behind an early and a final retire
+    retire_race(1'b1, 45);
+    retire_race(1'b0, 109);
     check_counters();
   endtask
 
