@@ -8,7 +8,7 @@ LEVELS  := jdu_slice jdu_top
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all sram synth place early images bench mutants model ci signoff clean
+.PHONY: all sram synth place early images sources bench mutants model ci signoff clean
 
 all: place
 
@@ -63,6 +63,11 @@ images: jdu_top-place
 	LEF_FILES="$(filter-out %_SRAM_1x_220121a.lef,$(IMAGE_LEF))" DEF_FILE=$(TOP_DEF) \
 	  IMAGE_FILE=doc/images/jdu_top_placed.png IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_image.tcl
+
+# Feed points under the top's bumps (committed, made by this rule)
+sources: jdu_top-gds
+	python3 scripts/bump_sources.py $(BUILD)/jdu_top/results/asap7/jdu_top/base/6_final.def \
+	  signoff/jdu_top.sources.toml
 
 # ----------------------------------------------------------------------------
 # Continuous integration

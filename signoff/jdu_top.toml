@@ -2,11 +2,13 @@
 # jdu_top.toml  Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/jdu_top.limits.toml"
+include = ["signoff/jdu_top.limits.toml", "signoff/jdu_top.sources.toml"]
 design  = "designs/jdu_top.json"
 
 [files]
 synth = "build/jdu_top/synth/synth.v"
+def   = "build/jdu_top/results/asap7/jdu_top/base/6_final.def"
+gds   = "build/jdu_top/results/asap7/jdu_top/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -26,6 +28,7 @@ model = ["sram/fakeregfile_64x64.v"]
 [[macro]]
 name = "jdu_slice"
 lef  = "build/jdu_slice/views/jdu_slice.lef"
+gds  = "build/jdu_slice/results/asap7/jdu_slice/base/6_final.gds"
 lib  = { slow = "build/jdu_slice/views/jdu_slice_slow.lib", typical = "build/jdu_slice/views/jdu_slice_typ.lib", fast = "build/jdu_slice/views/jdu_slice_fast.lib" }
 
 # Scan
@@ -48,3 +51,10 @@ input_ns  = [0.0, 0.444]
 output_ns = [0.0, 0.444]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
+
+# Activity of the workload over its load window; the feed points under the
+# bumps are in jdu_top.sources.toml
+[power]
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
