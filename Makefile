@@ -12,6 +12,9 @@ FLOW_HOME ?= /opt/orfs/flow
 
 all: place
 
+# Project checks beyond the sign-off command (make checks CHECKS_STAGE=final)
+-include scripts/checks.mk
+
 # ----------------------------------------------------------------------------
 # SRAM set
 # ----------------------------------------------------------------------------
