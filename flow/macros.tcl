@@ -224,7 +224,13 @@ set srams [instances_of $sram_master]
 set names [lsort -dictionary [dict keys $srams]]
 set half  [expr { [llength $names] / 2 }]
 set width [[[dict get $srams [lindex $names 0]] getMaster] getWidth]
+# At the top the east column stands a halo's width off slice 0: snapped to
+# the site grid alone, the two macros' obstructions stood 10 nm apart,
+# which the router counts as a spacing fault on M1 to M3.
 set east_x [expr { $west_end - $width }]
+if { [info exists ::env(SLICE_MASTER)] } {
+  set east_x [expr { $east_x - [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)] }]
+}
 set east_x [expr { $east_x - ($east_x - [$core xMin]) % $site_width }]
 
 place_column [lmap name [lrange $names 0 [expr { $half - 1 }]] { dict get $srams $name }] \

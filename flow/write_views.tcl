@@ -1,5 +1,5 @@
 # ============================================================================
-# write_views.tcl  Abstract or one corner's timing view of a placed block
+# write_views.tcl  Abstract or one corner's timing view of a routed block
 # ============================================================================
 
 # A session holds one corner only: with several loaded, every view takes the
@@ -11,7 +11,7 @@ set corner $::env(VIEW_CORNER)
 set views  $::env(VIEWS_DIR)
 
 if { $corner == "lef" } {
-  read_db $::env(RESULTS_DIR)/3_place.odb
+  read_db $::env(RESULTS_DIR)/6_final.odb
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   exit
 }
@@ -19,11 +19,12 @@ if { $corner == "lef" } {
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
 # The top applies its own driving cells, derates and uncertainty to the
-# view's arcs, so they are taken out here to avoid counting them twice.
-set sdc_file [open $::env(RESULTS_DIR)/3_place.sdc]
+# view's arcs, so they are taken out here to avoid counting them twice. A
+# driving cell on the clock port would also enter every arc.
+set sdc_file [open $::env(RESULTS_DIR)/6_final.sdc]
 set lines    [split [read $sdc_file] "\n"]
 close $sdc_file
 set lines [lsearch -all -inline -not -regexp $lines \
@@ -32,9 +33,8 @@ set sdc_file [open $views/${design}_$corner.sdc w]
 puts $sdc_file [join $lines "\n"]
 close $sdc_file
 read_sdc $views/${design}_$corner.sdc
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # The model carries no source latency; the top's tree supplies it.
 set_clock_latency -source 0 [all_clocks]

@@ -55,3 +55,22 @@ export PDN_TCL              = $(FLOW_DIR)/slice_pdn.tcl
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# The tree's skew is bounded well inside the 30 ps that sign-off allows the
+# port registers around their mean arrival.
+export LEVEL_SDC              = $(SDC_FILE)
+export CTS_ARGS               = -max_skew 30
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_repair.tcl

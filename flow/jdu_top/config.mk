@@ -19,7 +19,7 @@ export SDC_FILE            = $(PROJECT_DIR)/constraints/jdu_top.sdc
 export SLICE_MASTER        = jdu_slice
 
 # ----------------------------------------------------------------------------
-# Libraries: both corners, SRAM set, placed slice views
+# Libraries: both corners, SRAM set, routed slice views
 # ----------------------------------------------------------------------------
 # The SRAM set has a typical view only, so both corners read it, and the
 # constraints derate it twice as far as the cells.
@@ -66,3 +66,36 @@ export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/regroup.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# The clock port reaches the spine over 100 um of wire down the channel
+# between slices 1 and 2, which has no rows. A large root buffer at its foot
+# restores the edge, and took 40 ps off the insertion delay. The tree's nets
+# get no wider spacing, because the global router took it off most of them
+# in the crowded middle of the spine.
+export LEVEL_SDC              = $(SDC_FILE)
+export CTS_ARGS               = -max_skew 30 -root_buf BUFx16f_ASAP7_75t_R -apply_ndr none
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
+
+# ----------------------------------------------------------------------------
+# Final report and GDS
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/mesh_rc.tcl
+export ADDITIONAL_GDS       = $(BUILD_DIR)/jdu_slice/results/asap7/jdu_slice/base/6_final.gds

@@ -1,0 +1,149 @@
+# ============================================================================
+# cts_repair.tcl  SRAMs on the tree, budgets renewed, timing repaired
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ----------------------------------------------------------------------------
+# The two clock pins of an SRAM load a leaf as much as 60 registers, so
+# each SRAM gets a buffer of its own beside the branch buffer that feeds
+# the leaf nearest its pins. The SRAM is then clocked a little ahead of the
+# registers (about 10 ps in the slice), which the setup slack of its paths
+# allows, and its inputs need fewer hold buffers. The walk stops at clock
+# gates, so an ungated SRAM stays ungated.
+
+proc clock_leaves { root } {
+  set leaves {}
+  set nets [list $root]
+  set seen {}
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    if { $net in $seen } {
+      continue
+    }
+    lappend seen $net
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set output [buffer_output [$iterm getInst]]
+      if { $output != "" } {
+        set next [[[$iterm getInst] findITerm $output] getNet]
+        if { $next != "NULL" } {
+          lappend nets $next
+        }
+      } elseif { ![[[$iterm getInst] getMaster] isBlock] && \
+                 ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        incr registers
+      }
+    }
+    if { $registers > 0 && $net != $root } {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Output pin name of a cell with one input and one output, else "".
+proc buffer_output { inst } {
+  set inputs 0
+  set output ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if { [$mterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [$mterm getIoType] == "INPUT" } {
+      incr inputs
+      set input [$mterm getName]
+    } elseif { [$mterm getIoType] == "OUTPUT" } {
+      set output [$mterm getName]
+    }
+  }
+  if { $inputs != 1 } {
+    return ""
+  }
+  return $output
+}
+
+proc buffer_input { inst } {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if { [$mterm getSigType] == "SIGNAL" && [$mterm getIoType] == "INPUT" } {
+      return [$mterm getName]
+    }
+  }
+}
+
+set block [ord::get_db_block]
+set pins_of [dict create]
+foreach {iterm net_name} $::sram_clock_pins {
+  dict lappend pins_of [list [$iterm getInst] $net_name] $iterm
+}
+
+set joined {}
+set index  0
+dict for {key iterms} $pins_of {
+  lassign $key sram net_name
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+
+  # Leaf buffer nearest the pins
+  set nearest  ""
+  set distance 0
+  foreach leaf [clock_leaves [$block findNet $net_name]] {
+    set driver [$leaf getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set d [expr { abs($dx - $x) + abs($dy - $y) }]
+    if { $nearest == "" || $d < $distance } {
+      set nearest  [$driver getInst]
+      set distance $d
+    }
+  }
+  if { $nearest == "" } {
+    utl::error FLW 911 "CTS repair: no clock leaf of $net_name for [$sram getName]"
+  }
+
+  # Branch buffer one level up, if the leaf has one
+  set branch [[[$nearest findITerm [buffer_input $nearest]] getNet] getFirstOutput]
+  if { $branch != "NULL" && [buffer_output [$branch getInst]] != "" } {
+    set nearest [$branch getInst]
+  }
+
+  set name   "clkbuf_sram_$index"
+  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  set net    [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm [buffer_input $buffer]] connect \
+    [[$nearest findITerm [buffer_input $nearest]] getNet]
+  [$buffer findITerm [buffer_output $buffer]] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend joined "[$sram getName] beside [$nearest getName]"
+  incr index
+}
+global_connect
+utl::report "CTS repair: SRAM clock buffers [join $joined {, }]"
+
+# ----------------------------------------------------------------------------
+# Port budgets against the tree
+# ----------------------------------------------------------------------------
+# The constraints take the mean register arrival as the reference of every
+# port budget once the tree is built, so they are read again.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair at both corners
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] repair_modes.tcl]
+function_setup_repair
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement

@@ -1,0 +1,46 @@
+# ============================================================================
+# route_eco.tcl  Slew repair of the routed top on extracted wires
+# ============================================================================
+
+# Long nets near the channel between slices 1 and 2 met the slew limit on
+# the global routes, but the detailed router took them round the crowded
+# spine (a 57 um net got 240 um of wire), and once extracted they missed the
+# limit by up to 230 ps. Two rounds of repair on the extracted wires mend
+# most of them before fill: one round left 28 of 137 and two left 5, each
+# within 4 ps of the limit. A margin of 10% on the limit left more (8), with
+# 65 ps of setup lost to the new wires. The first round also buffers the scan
+# inputs that were stitched after the ports were buffered.
+
+# ----------------------------------------------------------------------------
+# Rounds of repair on extracted wires
+# ----------------------------------------------------------------------------
+# Each round reads its own extraction, mends slew and then setup in function
+# mode (flow/repair_modes.tcl), and routes the changes. The edits stand
+# inside an incremental session of the global router, which reroutes the
+# nets they touch and trims their old wires for the detailed router.
+source [file join [file dirname [info script]] repair_modes.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+
+for { set round 1 } { $round <= 2 } { incr round } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  if { $round == 1 } {
+    set ::clock_tree_built 1
+    source $::env(LEVEL_SDC)
+  }
+
+  global_route -start_incremental
+  if { $round == 1 } {
+    buffer_ports -inputs
+  }
+  repair_design_helper
+  function_setup_repair
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+}
+file delete $spef
