@@ -25,6 +25,12 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 layout_work    = $(abspath $(BUILD))/$(1)
 layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
 
+# The top also takes laypnr's own settings before global placement and
+# before its repair on global routes.
+layout_hooks_jdu_top = \
+  PRE_GLOBAL_PLACE_TCL=$(abspath tools/repair_settings.tcl) \
+  GRT_SETTINGS_TCL=$(abspath tools/grt_settings.tcl)
+
 # The netlist comes from synthesis, so the flow's own synthesis outputs are
 # never remade, nor is anything remade on their account.
 layout_make = $(MAKE) --no-print-directory \
@@ -35,13 +41,18 @@ layout_make = $(MAKE) --no-print-directory \
   NUM_CORES=$(LAYOUT_CORES) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   POST_DETAIL_PLACE_TCL=$(abspath tools/place_report.tcl) \
+  $(layout_hooks_$(1)) \
   -o $(call layout_results,$(1))/1_2_yosys.v \
   -o $(call layout_results,$(1))/1_2_yosys.sdc
 
-.PHONY: place jdu_slice-floorplan jdu_slice-place jdu_slice-views \
-        jdu_top-floorplan jdu_top-place
+.PHONY: place route gds \
+        jdu_slice-floorplan jdu_slice-place jdu_slice-cts jdu_slice-route \
+        jdu_slice-gds jdu_slice-views \
+        jdu_top-floorplan jdu_top-place jdu_top-cts jdu_top-route jdu_top-gds
 
 place: jdu_top-place
+route: jdu_top-route
+gds:   jdu_top-gds
 
 jdu_slice-floorplan jdu_top-floorplan: %-floorplan:
 	$(call layout_make,$*) floorplan
@@ -49,13 +60,33 @@ jdu_slice-floorplan jdu_top-floorplan: %-floorplan:
 jdu_slice-place:
 	$(call layout_make,jdu_slice) place layout_check
 
-jdu_slice-views: jdu_slice-place
+jdu_slice-cts: jdu_slice-place
+	$(call layout_make,jdu_slice) cts cts_figures
+
+jdu_slice-route: jdu_slice-cts
+	$(call layout_make,jdu_slice) grt grt_figures route route_figures
+
+jdu_slice-gds: jdu_slice-route
+	$(call layout_make,jdu_slice) finish final_figures
+
+# The top is built on the routed slice's views, whose arcs hold the slice's
+# own clock latency, and on its GDS.
+jdu_slice-views: jdu_slice-gds
 	$(call layout_make,jdu_slice) views
 
 jdu_top-floorplan: jdu_slice-views
 
 jdu_top-place: jdu_slice-views
 	$(call layout_make,jdu_top) place layout_check
+
+jdu_top-cts: jdu_top-place
+	$(call layout_make,jdu_top) cts cts_figures
+
+jdu_top-route: jdu_top-cts
+	$(call layout_make,jdu_top) grt grt_figures route route_figures
+
+jdu_top-gds: jdu_top-route
+	$(call layout_make,jdu_top) finish final_figures
 
 else
 
@@ -64,6 +95,7 @@ else
 # ----------------------------------------------------------------------------
 # A stage is rerun when its hooks change; a change of the design's settings
 # restarts from the floorplan.
+REPAIR_MODES_TCL := $(abspath $(dir $(LAYOUT_MK))../flow/repair_modes.tcl)
 
 $(RESULTS_DIR)/1_1_netlist.stamp: $(SYNTH_NETLIST_FILES) $(SDC_FILE)
 	mkdir -p $(RESULTS_DIR)
@@ -81,6 +113,10 @@ $(RESULTS_DIR)/3_2_place_iop.odb:      $(PRE_IO_PLACEMENT_TCL) $(POST_IO_PLACEME
 $(RESULTS_DIR)/3_3_place_gp.odb:       $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
 $(RESULTS_DIR)/3_4_place_resized.odb:  $(PRE_RESIZE_TCL) $(POST_RESIZE_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb:       $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
+$(RESULTS_DIR)/4_1_cts.odb:            $(PRE_CTS_TCL) $(POST_CTS_TCL) $(LEVEL_SDC) $(REPAIR_MODES_TCL)
+$(RESULTS_DIR)/5_1_grt.odb:            $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(GRT_SETTINGS_TCL) $(REPAIR_MODES_TCL)
+$(RESULTS_DIR)/5_2_route.odb:          $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(REPAIR_MODES_TCL)
+$(LOG_DIR)/6_report.log:               $(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL)
 
 # ----------------------------------------------------------------------------
 # Placed layout: DEF, own check and picture
@@ -111,17 +147,42 @@ $(REPORTS_DIR)/3_place_check.log: $(RESULTS_DIR)/3_place.def $(CHECK_TCL) $(PLAC
 layout_check: $(REPORTS_DIR)/3_place_check.log
 
 # ----------------------------------------------------------------------------
-# Views of a placed block, one session for each corner
+# Figures of the later stages
+# ----------------------------------------------------------------------------
+FIGURES_TCL := $(abspath $(dir $(LAYOUT_MK))../flow/figures.tcl)
+
+$(REPORTS_DIR)/4_cts_figures.rpt:   $(RESULTS_DIR)/4_cts.odb
+$(REPORTS_DIR)/5_1_grt_figures.rpt: $(RESULTS_DIR)/5_1_grt.odb
+$(REPORTS_DIR)/6_final_figures.rpt: $(LOG_DIR)/6_report.log
+
+%_figures.rpt: $(FIGURES_TCL)
+	FIGURES_STAGE=$(patsubst %_figures.rpt,%,$(notdir $@)) $(OPENROAD_CMD) $(FIGURES_TCL) \
+	  > $(LOG_DIR)/$(patsubst %.rpt,%.log,$(notdir $@)) 2>&1
+	cat $@
+
+# The router's count of violations left, from its last report
+$(REPORTS_DIR)/5_route_drc_count.rpt: $(RESULTS_DIR)/5_2_route.odb
+	(grep -c "violation type" $(REPORTS_DIR)/5_route_drc.rpt || true) > $@
+	cat $@
+
+.PHONY: cts_figures grt_figures route_figures final_figures
+cts_figures:   $(REPORTS_DIR)/4_cts_figures.rpt
+grt_figures:   $(REPORTS_DIR)/5_1_grt_figures.rpt
+route_figures: $(REPORTS_DIR)/5_route_drc_count.rpt
+final_figures: $(REPORTS_DIR)/6_final_figures.rpt
+
+# ----------------------------------------------------------------------------
+# Views of a routed block, one session for each corner
 # ----------------------------------------------------------------------------
 VIEWS_DIR := $(WORK_HOME)/views
 VIEWS_TCL := $(abspath $(dir $(LAYOUT_MK))../flow/write_views.tcl)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.sdc $(VIEWS_TCL)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(LOG_DIR)/6_report.log $(RESULTS_DIR)/6_final.sdc $(VIEWS_TCL)
 	mkdir -p $(VIEWS_DIR) $(LOG_DIR)
 	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD_CMD) $(VIEWS_TCL) \
 	  2>&1 | tee $(LOG_DIR)/views_$*.log
 
-$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/3_place.odb $(VIEWS_TCL)
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(LOG_DIR)/6_report.log $(VIEWS_TCL)
 	mkdir -p $(VIEWS_DIR) $(LOG_DIR)
 	VIEW_CORNER=lef VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD_CMD) $(VIEWS_TCL) \
 	  2>&1 | tee $(LOG_DIR)/views_lef.log

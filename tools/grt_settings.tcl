@@ -1,0 +1,9 @@
+# ============================================================================
+# grt_settings.tcl  No noise cures in the top's repair on global routes
+# ============================================================================
+
+# laypnr's cures of nets that neighbours throw put a buffer on every net
+# into or over a slice once the wires are routed, which no limit asks for:
+# repair_design added 34,256 buffers and the spine overflowed. With them
+# off it added 539, for slew alone. The setting stays in the database.
+set_signoff_parts -noise_cures 0
