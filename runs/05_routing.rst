@@ -60,10 +60,9 @@ Two rounds of repair on extracted wires after routing     +7.1      +9.0    0
 --------------
 
 The flow's repair after global routing buffered every net into or over a
-slice for sharper edges (``RSZ-9972``, 12,917 nets), which no limit asks
+slice for sharper edges (12,917 nets), which no limit asks
 for. With 34,256 new buffers the spine reached 285% of its capacity under
-the channel between slices 1 and 2, and global routing stopped
-(``GRT-0232``). With the router's cures of such nets turned off for that
+the channel between slices 1 and 2, and global routing stopped. With the router's cures of such nets turned off for that
 repair, it added 539 buffers for slew alone.
 
 Even before repair, the first global route left 1,769 tracks over capacity
@@ -78,12 +77,12 @@ between the obstructions of the east SRAM column and slice 0, which stood
 ----------
 
 Setup repair after global routing had stopped at a path from a scan input
-that it could not mend, and then took back all its other work (``RSZ-9930``).
+that it could not mend, and then took back all its other work.
 Paths from the scan inputs are therefore left out of setup repair, as is
 ``scan_en``. The tree is built on estimated wires, and on the global routes
 its long trunks across the spine came out slower (the net at the root's
 first branch grew from 22.8 fF to 63.1 fF), so skew rose to about 180 ps
-and 3,000 to 5,700 hold buffers followed. laypnr's ``repair_clock_tree`` on
+and 3,000 to 5,700 hold buffers followed. The router's clock tree repair on
 the global routes halved that skew, but hold buffers on the shared segment
 of the lane head paths then cost 139 ps of setup, so it was not kept.
 
