@@ -67,9 +67,10 @@ set_input_delay  {*}$core -min 0   [get_ports host_cpl_ready]
 set_output_delay {*}$core -max 445 [get_ports {host_cpl_valid host_cpl_word*}]
 set_output_delay {*}$core -min 0   [get_ports {host_cpl_valid host_cpl_word*}]
 
-# Scan, north edge. The tester side takes 40% of the function period
-# (444 ps), which leaves 223 ps for the wire to a slice's scan pins.
-set_input_delay  {*}$core -max 444 [get_ports {scan_en scan_in*}]
+# Scan, north edge. The inputs are static in function mode and shift at
+# 10 ns, so the tester side takes 100 ps and the first flip-flop of a chain
+# may stand anywhere on the die. Outputs keep 40% of the function period.
+set_input_delay  {*}$core -max 100 [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$core -min 0   [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 444 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]
