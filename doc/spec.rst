@@ -415,3 +415,20 @@ Level        Synthesized    Placed      Registers    Estimate
 slice        22,663         24,677      6,422        24,000
 top (own)    32,762         41,785      about 8,000  15,000
 ============ ============== =========== ============ ==============
+
+11 RTL freeze
+=============
+
+The RTL of both levels is frozen at the commit that armed the assertions
+after four cycles of reset (``5f31dc6``). From there on a change of function
+is an ECO: the frozen RTL and scripts stay as they are, the change is a
+patch that is applied to a copy, and the ECO has a sign-off configuration of
+its own with the same limits and a ``[frozen]`` table. The outlines that the
+frozen design gives are listed below.
+
+============ ===================== ================
+Level        Die                   Area
+============ ===================== ================
+slice        98.7 um by 98.7 um    9,744 um2
+top          486.6 um by 146.1 um  71,077 um2
+============ ===================== ================

@@ -20,7 +20,20 @@ S8      slice     placement    +83.6    0      -1.5   none      n/a   n/a      `
 T8      top       placement    -101.2   n/a    +6.0   none      n/a   n/a      ``03_top_queue_depth_8.rst``
 T8b     top       placement    -32.5    -52.5  +37.0  none      n/a   47,055    ``03_top_queue_depth_8.rst``
 S8b     slice     placement    +81.7    0      -0.5   none      n/a   5,006    ``03_top_queue_depth_8.rst``
+S9      slice     clock tree   +37.8    0      +31.7  n/a       n/a   4,145    ``04_clock_trees.rst``
+T9      top       clock tree   +12.0    0      +16.7  n/a       n/a   6,264    ``04_clock_trees.rst``
+S10     slice     final        +25.9    0      +29.9  none      0     4,200    ``05_routing.rst``
+T10     top       global route n/a      n/a    n/a    stopped   n/a   n/a      ``05_routing.rst``
+T11     top       final        -22.4    n/a    +17.5  16 tracks 0     6,911    ``05_routing.rst``
+T12     top       final        -138.9   -6,412 +26.6  1 track   0     6,878    ``05_routing.rst``
+T13     top       final        +7.1     0      +22.4  17 tracks 0     6,713    ``05_routing.rst``
+T14     top       final        +7.1     0      +22.9  17 tracks 0     6,721    ``05_routing.rst``
+S10s    slice     sign-off     +28.3    0      +11.5  n/a       0     4,214    ``06_slice_signoff.rst``
+T13s    top       sign-off     -132.3   -132.3 +10.9  n/a       0     6,713    ``07_top_signoff.rst``
 ======= ========= ============ ======== ====== ====== ========= ===== ======== ==========================
 
-DRC counts come with routing, which no run has reached yet. ``n/a`` marks a
-figure that the run did not report.
+From the clock tree on, setup is read in function mode (``scan_en`` held
+low), and from T11 on without the paths from the scan inputs, for the
+reason given in run record 05. Overflow is that of the first global route
+over the reduced capacity, with free tracks at every edge. DRC is the
+router's count. ``n/a`` marks a figure that the run did not report.
