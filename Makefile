@@ -8,7 +8,7 @@ LEVELS  := jdu_slice jdu_top
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all sram synth place early images sources bench mutants model ci signoff clean
+.PHONY: all sram synth place early images images-placed sources bench mutants model ci signoff clean
 
 all: place
 
@@ -56,16 +56,23 @@ early: jdu_slice-views $(BUILD)/jdu_top/synth/synth.v
 	signoff run signoff/jdu_slice.toml --early $(SLICE_DEF) --out $(BUILD)/signoff_early_jdu_slice
 	signoff run signoff/jdu_top.toml --early $(BUILD)/jdu_top/synth/synth.v --out $(BUILD)/signoff_early_jdu_top
 
-# Picture of the placed top for the README (committed, made by this rule)
-TOP_DEF   := $(BUILD)/jdu_top/results/asap7/jdu_top/base/3_place.def
+# Pictures of the levels for the README and the records (committed, made
+# by these rules)
+TOP_DIR   := $(BUILD)/jdu_top/results/asap7/jdu_top/base
+SLICE_DIR := $(BUILD)/jdu_slice/results/asap7/jdu_slice/base
 KIT_LEF   := $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef $(wildcard $(KIT_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
-             $(BUILD)/sram/fakeregfile_64x64.lef $(BUILD)/jdu_slice/views/jdu_slice.lef
+             $(BUILD)/sram/fakeregfile_64x64.lef
+image      = LEF_FILES="$(filter-out %_SRAM_1x_220121a.lef,$(IMAGE_LEF)) $(3)" DEF_FILE=$(1) \
+             IMAGE_FILE=$(2) IMAGE_WIDTH=$(4) QT_QPA_PLATFORM=offscreen \
+             openroad -no_init -no_splash -exit scripts/layout_image.tcl
 
-images: jdu_top-place
-	LEF_FILES="$(filter-out %_SRAM_1x_220121a.lef,$(IMAGE_LEF))" DEF_FILE=$(TOP_DEF) \
-	  IMAGE_FILE=doc/images/jdu_top_placed.png IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit scripts/layout_image.tcl
+images-placed: jdu_top-place
+	$(call image,$(TOP_DIR)/3_place.def,doc/images/jdu_top_placed.png,$(BUILD)/jdu_slice/views/jdu_slice.lef,900)
+
+images: jdu_top-gds
+	$(call image,$(SLICE_DIR)/6_final.def,doc/images/jdu_slice_routed.png,,500)
+	$(call image,$(TOP_DIR)/6_final.def,doc/images/jdu_top_routed.png,$(BUILD)/jdu_slice/views/jdu_slice.lef,900)
 
 # Feed points under the top's bumps (committed, made by this rule)
 sources: jdu_top-gds

@@ -9,7 +9,11 @@ state lives in four instances of the hardened partition `jdu_slice`. The
 design is built in ASAP7 for 900 MHz at the slow corner, on the 64x64
 two-port SRAM of the new memory release (24 macros).
 
-![Placed top level](doc/images/jdu_top_placed.png)
+![Routed top level](doc/images/jdu_top_routed.png)
+
+The picture shows the routed top, with the four slices in a row, the west
+block with the chain table and the spine along the south edge (written by
+`make images`).
 
 The design is **not signed off**. Both levels are routed to GDS. The slice's
 sign-off run is open only on the mutant bar (run 06); the top's run fails
