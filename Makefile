@@ -86,6 +86,7 @@ sources: jdu_top-gds
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci:
+	mkdir -p $(BUILD)
 	signoff run signoff/jdu_top.toml --only $(FUNCTION_CHECKS) -j $(THREADS) \
 	  --out $(BUILD)/signoff_function_jdu_top > $(BUILD)/ci_function_jdu_top.log 2>&1 & \
 	top=$$!; \
