@@ -30,6 +30,13 @@ Most checks pass on the first run. The lines below are from its report.
    FAIL  ir           0 of 2 items passed
          fail drop/VDD: 7.1743 % (at most 1.5), 50.2 mV at
          u_chain_table.g_bank[0].u_sram.u_macro (5.26, 130.848)
+   PASS  drc          (147 of the die's 735 windows)
+   OPEN  mutants      1 of 2 items passed
+   FAIL  levels       0 of 1 items passed
+         fail jdu_slice: no run of its own has judged this GDS
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL jdu_top (not signed off): 22 passed; failed: structure,
+         crossings, ir, lvs, slack, levels, record; open: mutants
 
 2 Causes and fixes
 ==================
@@ -50,6 +57,11 @@ two top nets that read them meet inside the slice. One tie for each
 constant output in the slice's synthesis would part them; that needs the
 slice routed again and is open.
 
+The slice's GDS was streamed again after its own run, with the same
+layout, so ``levels`` found no slice run on the GDS the top read. The run
+was made without ``--record``, so ``record`` has no row to compare. Both
+wait for the next whole runs.
+
 The drop peaks at the chain table macros in the west block, far from the
 nearest bumps and fed through the thin M5 and M6 straps over the macros.
 The west block needs a grid of its own, with the macros' straps tied to M7
@@ -67,4 +79,6 @@ Setup, hold (all corners)   passes after the scan budget
 Clock latency, skew         555 ps, 45 ps
 Port registers' spread      24.4 ps
 Static drop VDD, VSS        7.17%, 8.78%
+Power (workload)            64.3 mW
+Cell area                   6,746.7 um2
 =========================== =================
