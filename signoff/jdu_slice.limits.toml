@@ -28,3 +28,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.2
+
+# Outline at RTL freeze: 98.7 um square, 52% utilization of its core
+[[goal]]
+figure = "die_area_um2"
+max = 9750

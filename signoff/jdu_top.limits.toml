@@ -87,3 +87,8 @@ min = 1000
 [[goal]]
 figure = "bench_peak_issues_per_kcycle"
 min = 2000
+
+# Outline at RTL freeze: 486.6 um by 146.1 um, slices in a row, 10 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 71100
