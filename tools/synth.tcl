@@ -66,6 +66,11 @@ set_clock_latency 0 [all_clocks]
 set_timing_derate -late 1.10 -cell_delay
 set_timing_derate -late 1.10 -net_delay
 
+# A hardened level's constant outputs each get a tie cell of their own. A
+# shared tie joins the parent's nets inside the block, which LVS reports as
+# a short at the parent.
+set_tie_cells -per_port
+
 # Every clock gate is the cell u_gate inside its RTL wrapper, and none may
 # be folded away.
 set gates [get_cells -hierarchical -filter {ref_name =~ ICG*} *u_gate]
