@@ -18,10 +18,10 @@ $(error CHECKS_STAGE must be place or final, not '$(CHECKS_STAGE)')
 endif
 
 .PHONY: checks check-scan check-reset check-slvt check-utilization \
-        check-idle-power check-clock-tree check-flat-timing
+        check-idle-power check-clock-tree check-flat-timing check-port-drivers
 
 checks: check-scan check-reset check-slvt check-utilization \
-        check-idle-power check-clock-tree check-flat-timing
+        check-idle-power check-clock-tree check-flat-timing check-port-drivers
 
 # ----------------------------------------------------------------------------
 # Layout of the stage, kit and tools
@@ -144,6 +144,18 @@ check-slvt-$(1): $(call checks_def,$(1)) $(CHECKS_HOME)/check_slvt_share.tcl
 endef
 
 $(foreach level,jdu_slice jdu_top,$(eval $(call checks_slvt,$(level))))
+
+# Output ports on nets of their own, so that no parent nets meet inside
+define checks_ports
+.PHONY: check-port-drivers-$(1)
+check-port-drivers: check-port-drivers-$(1)
+
+check-port-drivers-$(1): $(CHECKS_DIR)/$(1).v $(CHECKS_HOME)/check_port_drivers.py
+	python3 $(CHECKS_HOME)/check_port_drivers.py $$< $(1) > $(CHECKS_DIR)/ports_$(1).log 2>&1; \
+	$$(call checks_judge,$(CHECKS_DIR)/ports_$(1).log)
+endef
+
+$(foreach level,jdu_slice jdu_top,$(eval $(call checks_ports,$(level))))
 
 check-utilization: $(call checks_def,jdu_slice) $(CHECKS_HOME)/check_utilization.tcl
 	mkdir -p $(CHECKS_DIR)
