@@ -124,6 +124,9 @@ $(LOG_DIR)/6_report.log:               $(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPO
 CHECK_TCL  := $(abspath $(dir $(LAYOUT_MK))../scripts/check_floorplan.tcl)
 PLACED_TCL := $(abspath $(dir $(LAYOUT_MK))../scripts/check_placed.tcl)
 
+$(RESULTS_DIR)/2_floorplan.def: $(RESULTS_DIR)/2_floorplan.odb
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_CMD) $(SCRIPTS_DIR)/write_def.tcl
+
 $(RESULTS_DIR)/3_place.def: $(RESULTS_DIR)/3_place.odb
 	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_CMD) $(SCRIPTS_DIR)/write_def.tcl
 
@@ -144,7 +147,7 @@ $(REPORTS_DIR)/3_place_check.log: $(RESULTS_DIR)/3_place.def $(CHECK_TCL) $(PLAC
 	mv $@.tmp $@
 
 .PHONY: layout_check views
-layout_check: $(REPORTS_DIR)/3_place_check.log
+layout_check: $(REPORTS_DIR)/3_place_check.log $(RESULTS_DIR)/2_floorplan.def
 
 # ----------------------------------------------------------------------------
 # Figures of the later stages
