@@ -157,10 +157,18 @@ endef
 
 $(foreach level,jdu_slice jdu_top,$(eval $(call checks_ports,$(level))))
 
-check-utilization: $(call checks_def,jdu_slice) $(CHECKS_HOME)/check_utilization.tcl
+# Judged at the floorplan; the routed figure is reported beside it
+UTILIZATION_DEFS := $(call checks_base,jdu_slice)/2_floorplan.def \
+                    $(if $(filter final,$(CHECKS_STAGE)),$(call checks_def,jdu_slice))
+
+check-utilization: $(UTILIZATION_DEFS) $(CHECKS_HOME)/check_utilization.tcl
 	mkdir -p $(CHECKS_DIR)
-	LEF_FILES="$(CHECKS_LEFS)" DEF_FILE=$< $(OPENROAD_CHECK) $(CHECKS_HOME)/check_utilization.tcl \
-	  > $(CHECKS_DIR)/utilization_jdu_slice.log 2>&1; \
+	rm -f $(CHECKS_DIR)/utilization_jdu_slice.log; failed=0; \
+	$(foreach def,$(UTILIZATION_DEFS),LEF_FILES="$(CHECKS_LEFS)" DEF_FILE=$(def) \
+	  UTILIZATION_STAGE=$(if $(findstring 2_floorplan,$(def)),floorplan,routed) \
+	  $(OPENROAD_CHECK) $(CHECKS_HOME)/check_utilization.tcl \
+	  >> $(CHECKS_DIR)/utilization_jdu_slice.log 2>&1 || failed=1;) \
+	test $$failed -eq 0; \
 	$(call checks_judge,$(CHECKS_DIR)/utilization_jdu_slice.log)
 
 # ----------------------------------------------------------------------------

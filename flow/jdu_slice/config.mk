@@ -34,7 +34,10 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-export CORE_UTILIZATION    = 52
+# The outline is fixed at RTL freeze. At the floorplan its core holds cells,
+# scan flip-flops, taps and macros at 52% (make checks).
+export DIE_AREA            = 0 0 98.604 98.820
+export CORE_AREA           = 1.080 1.080 97.524 97.740
 export CORE_MARGIN         = 1.08
 export TAP_DISTANCE        = 25
 export MACRO_ROWS_HALO_X   = 0.54
@@ -42,7 +45,6 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 
-export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/slice_outline.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
