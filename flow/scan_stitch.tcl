@@ -143,6 +143,33 @@ foreach {clock members} $groups share $shares {
     set keyed   [lsort -integer -index 0 $keyed]
     set ordered [lmap item $keyed { lindex $item 2 }]
 
+    # Flip-flops behind one clock gate follow each other, at the mean place
+    # of their group along the serpentine. A step between two gated leaves
+    # is a shift path across their skew, which costs hold buffers. The
+    # ungated flip-flops of the root net keep their own places.
+    set rank 0
+    set sums {}
+    set ranks {}
+    foreach inst $ordered {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      dict lappend sums $leaf $rank
+      lappend ranks [list $leaf $rank $inst]
+      incr rank
+    }
+    set keyed {}
+    foreach item $ranks {
+      lassign $item leaf rank inst
+      set members [dict get $sums $leaf]
+      set mean $rank
+      if { [llength $members] <= 64 } {
+        set mean [expr { [tcl::mathop::+ {*}$members] / double([llength $members]) }]
+      }
+      lappend keyed [list $mean $rank $inst]
+    }
+    set keyed   [lsort -integer -index 1 $keyed]
+    set keyed   [lsort -real -index 0 $keyed]
+    set ordered [lmap item $keyed { lindex $item 2 }]
+
     # Start at the end nearer the scan ports.
     set index    [lindex $chain_ports $port_index]
     set in_bterm [$block findBTerm "scan_in\[$index\]"]
