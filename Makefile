@@ -29,6 +29,7 @@ $(BUILD)/sram/fakeregfile_64x64.lef: sram/build_sram_set.tcl sram/fakeregfile_64
 -include tools/synth.mk
 -include tools/flow.mk
 -include tools/equiv.mk
+-include scripts/views.mk
 
 synth: sram
 $(BUILD)/jdu_slice/synth/inputs.sha256 $(BUILD)/jdu_top/synth/inputs.sha256: sram

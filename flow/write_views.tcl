@@ -10,8 +10,17 @@ set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEWS_DIR)
 
+# Inputs, by default the flow's own results
+proc view_input { name default } {
+  if { [info exists ::env($name)] && $::env($name) != "" } {
+    return $::env($name)
+  }
+  return $::env(RESULTS_DIR)/$default
+}
+set odb_file [view_input VIEW_ODB 6_final.odb]
+
 if { $corner == "lef" } {
-  read_db $::env(RESULTS_DIR)/6_final.odb
+  read_db $odb_file
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   exit
 }
@@ -19,22 +28,27 @@ if { $corner == "lef" } {
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $odb_file
+
+set sdc_input [view_input VIEW_SDC  6_final.sdc]
+set spef_file [view_input VIEW_SPEF 6_final.spef]
+set work      [expr { [info exists ::env(VIEW_WORK)] ? $::env(VIEW_WORK) : $views }]
 
 # The top applies its own driving cells, derates and uncertainty to the
 # view's arcs, so they are taken out here to avoid counting them twice. A
 # driving cell on the clock port would also enter every arc.
-set sdc_file [open $::env(RESULTS_DIR)/6_final.sdc]
+set sdc_file [open $sdc_input]
 set lines    [split [read $sdc_file] "\n"]
 close $sdc_file
 set lines [lsearch -all -inline -not -regexp $lines \
   {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty)}]
-set sdc_file [open $views/${design}_$corner.sdc w]
+file mkdir $work
+set sdc_file [open $work/${design}_$corner.sdc w]
 puts $sdc_file [join $lines "\n"]
 close $sdc_file
-read_sdc $views/${design}_$corner.sdc
+read_sdc $work/${design}_$corner.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $spef_file
 
 # The model carries no source latency; the top's tree supplies it.
 set_clock_latency -source 0 [all_clocks]

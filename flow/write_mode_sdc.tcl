@@ -1,0 +1,38 @@
+# ============================================================================
+# write_mode_sdc.tcl  Stand-alone SDC of one mode from the timed level
+# ============================================================================
+
+# The slow and fast corners are loaded together, as in the layout flow, so
+# that the port budgets refer to the register nearest the mean clock
+# arrival at both corners.
+set corners $::env(TIMING_CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(VIEW_ODB)
+
+# Parasitics go in ahead of the constraints, because the port budgets are
+# measured on the routed clock tree.
+foreach corner $corners {
+  read_spef -corner $corner $::env([string toupper $corner]_SPEF_FILE)
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+
+write_sdc -digits 4 $::env(SDC_OUT)
+
+# The writer names the first corner's library on every driving cell, which
+# a session of another corner can't find. The option is dropped, so that
+# each corner takes the cell from its own library.
+set sdc_file [open $::env(SDC_OUT)]
+set text     [read $sdc_file]
+close $sdc_file
+regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+set sdc_file [open $::env(SDC_OUT) w]
+puts -nonewline $sdc_file $text
+close $sdc_file

@@ -1,0 +1,174 @@
+# ============================================================================
+# views.mk  Hand-off views of both levels
+# ============================================================================
+
+VIEWS_MK   := $(abspath $(lastword $(MAKEFILE_LIST)))
+VIEWS_HOME := $(patsubst %/,%,$(dir $(VIEWS_MK)))
+VIEWS_ROOT := $(patsubst %/,%,$(dir $(VIEWS_HOME)))
+
+BUILD         ?= build
+FLOW_HOME     ?= /opt/orfs/flow
+VIEWS_OUT     ?= $(BUILD)/views
+VIEWS_COMMIT  ?= $(VIEWS_ROOT)/views
+VIEWS_THREADS ?= 4
+VIEWS_JOBS    ?= 1
+
+# Only the tool that wrote a routed database can read it, so the sessions
+# run on the layout rules' tool where those are included.
+VIEWS_TOOL ?= $(or $(LAYOUT_TOOL),openroad)
+
+.PHONY: views views-files views-commit views-manifest views-sdc-check
+
+# ----------------------------------------------------------------------------
+# Corners, libraries and parasitics
+# ----------------------------------------------------------------------------
+VIEWS_LEVELS         := jdu_slice jdu_top
+VIEWS_MODES          := func shift
+VIEWS_CORNERS        := slow typ fast
+VIEWS_TIMING_CORNERS := slow fast
+
+# The kit's extraction rules hold a single model, so every timing corner
+# reads the parasitics of the one extraction corner.
+VIEWS_RC_CORNERS       := nominal
+VIEWS_RC_MODEL_nominal := 0
+VIEWS_RC_slow          := nominal
+VIEWS_RC_typ           := nominal
+VIEWS_RC_fast          := nominal
+VIEWS_RCX_RULES        := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+VIEWS_KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VIEWS_SRAM_LIB := $(BUILD)/sram/fakeregfile_64x64.lib
+
+views_code     = $(patsubst $(1):%,%,$(filter $(1):%,slow:SS typ:TT fast:FF))
+views_kit_libs = $(foreach vt,R L SL, \
+  $(VIEWS_KIT_LIBS)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(VIEWS_KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(VIEWS_KIT_LIBS)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(VIEWS_KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(VIEWS_KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+
+# $(call views_libs,LEVEL,CORNER): the top reads the slice's new views
+views_slice_lib = $(if $(filter jdu_top,$(1)),$(VIEWS_OUT)/jdu_slice/jdu_slice_$(2).lib)
+views_libs      = $(call views_kit_libs,$(call views_code,$(2))) $(VIEWS_SRAM_LIB) \
+                  $(call views_slice_lib,$(1),$(2))
+
+views_results = $(BUILD)/$(1)/results/asap7/$(1)/base
+views_spef    = $(VIEWS_OUT)/$(1)/$(1)_$(VIEWS_RC_$(2)).spef
+
+# Environment of a timing session of LEVEL
+views_timing_env = \
+  VIEW_ODB=$(call views_results,$(1))/6_final.odb \
+  SLOW_LIB_FILES="$(strip $(call views_libs,$(1),slow))" \
+  TYP_LIB_FILES="$(strip $(call views_libs,$(1),typ))" \
+  FAST_LIB_FILES="$(strip $(call views_libs,$(1),fast))" \
+  SLOW_SPEF_FILE=$(call views_spef,$(1),slow) \
+  TYP_SPEF_FILE=$(call views_spef,$(1),typ) \
+  FAST_SPEF_FILE=$(call views_spef,$(1),fast)
+
+# $(call views_run,SCRIPT,LOG)
+views_run = $(VIEWS_TOOL) -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(1) > $(2) 2>&1 \
+  || { tail -n 20 $(2); echo "see $(2)"; exit 1; }
+
+VIEWS_HEADER   := python3 $(VIEWS_HOME)/view_header.py
+VIEWS_RULE     := 'make views'
+VIEWS_SDC_HELP := ^[[:space:]]*source[[:space:]]|at_mean_arrival|mean_clock_arrival|/opt/signoff
+
+# ----------------------------------------------------------------------------
+# Views of one level
+# ----------------------------------------------------------------------------
+define views_level
+VIEWS_SMALL_$(1) := $(VIEWS_OUT)/$(1)/$(1).lef \
+                    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(1)/$(1)_$(corner).lib) \
+                    $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/$(1)/$(1).$(mode).sdc)
+VIEWS_LARGE_$(1) := $(VIEWS_OUT)/$(1)/$(1).gds \
+                    $(VIEWS_OUT)/$(1)/$(1).v $(VIEWS_OUT)/$(1)/$(1).pg.v \
+                    $(foreach rc,$(VIEWS_RC_CORNERS),$(VIEWS_OUT)/$(1)/$(1)_$(rc).spef)
+
+# GDS, as the flow merged it
+$(VIEWS_OUT)/$(1)/$(1).gds: $(call views_results,$(1))/6_final.gds
+	mkdir -p $$(@D)
+	cp -p $$< $$@
+
+$(VIEWS_OUT)/$(1)/$(1).lef: $(call views_results,$(1))/6_final.odb $(VIEWS_ROOT)/flow/write_views.tcl \
+                            $(VIEWS_HOME)/view_header.py
+	mkdir -p $(VIEWS_OUT)/$(1)/logs
+	DESIGN_NAME=$(1) VIEW_CORNER=lef VIEWS_DIR=$$(@D) VIEW_ODB=$$< \
+	  $$(call views_run,$(VIEWS_ROOT)/flow/write_views.tcl,$$(@D)/logs/lef.log)
+	$(VIEWS_HEADER) $$@ $(VIEWS_RULE)
+
+# One session for each corner. The arcs are taken with the flow's own
+# constraints, whose scan enable is free, so that they hold both modes.
+$(VIEWS_OUT)/$(1)/$(1)_%.lib: $(call views_results,$(1))/6_final.odb $(call views_results,$(1))/6_final.sdc \
+                              $(foreach rc,$(VIEWS_RC_CORNERS),$(VIEWS_OUT)/$(1)/$(1)_$(rc).spef) \
+                              $(call views_slice_lib,$(1),%) \
+                              $(VIEWS_ROOT)/flow/write_views.tcl $(VIEWS_HOME)/view_header.py
+	mkdir -p $(VIEWS_OUT)/$(1)/logs
+	DESIGN_NAME=$(1) VIEW_CORNER=$$* VIEWS_DIR=$$(@D) VIEW_WORK=$$(@D)/work \
+	  VIEW_SDC=$(call views_results,$(1))/6_final.sdc VIEW_SPEF=$$(call views_spef,$(1),$$*) \
+	  $(call views_timing_env,$(1)) \
+	  $$(call views_run,$(VIEWS_ROOT)/flow/write_views.tcl,$$(@D)/logs/lib_$$*.log)
+	$(VIEWS_HEADER) $$@ $(VIEWS_RULE)
+
+$(VIEWS_OUT)/$(1)/$(1).v $(VIEWS_OUT)/$(1)/$(1).pg.v &: $(call views_results,$(1))/6_final.odb \
+                                                        $(VIEWS_ROOT)/flow/write_netlists.tcl
+	VIEW_ODB=$$< NETLIST_FILE=$(VIEWS_OUT)/$(1)/$(1).v SUPPLY_NETLIST_FILE=$(VIEWS_OUT)/$(1)/$(1).pg.v \
+	  $$(call views_run,$(VIEWS_ROOT)/flow/write_netlists.tcl,$(VIEWS_OUT)/$(1)/logs/netlists.log)
+
+$(VIEWS_OUT)/$(1)/$(1)_%.spef: $(call views_results,$(1))/6_final.odb $(VIEWS_ROOT)/flow/write_spef.tcl
+	mkdir -p $(VIEWS_OUT)/$(1)/logs
+	VIEW_ODB=$$< RC_CORNER=$$* RC_MODEL_INDEX=$$(VIEWS_RC_MODEL_$$*) RCX_RULES=$(VIEWS_RCX_RULES) SPEF_FILE=$$@ \
+	  $$(call views_run,$(VIEWS_ROOT)/flow/write_spef.tcl,$$(@D)/logs/spef_$$*.log)
+
+# A mode's constraints with every port budget written out. The result must
+# not lean on the sign-off tool's installation, which integration lacks.
+$(VIEWS_OUT)/$(1)/$(1).%.sdc: $(call views_results,$(1))/6_final.odb $(VIEWS_ROOT)/constraints/$(1).%.sdc \
+                              $(VIEWS_ROOT)/constraints/$(1).sdc \
+                              $(foreach corner,$(VIEWS_TIMING_CORNERS),$(call views_spef,$(1),$(corner)) \
+                                $(call views_slice_lib,$(1),$(corner))) \
+                              $(VIEWS_ROOT)/flow/write_mode_sdc.tcl $(VIEWS_HOME)/view_header.py
+	mkdir -p $(VIEWS_OUT)/$(1)/logs
+	$(call views_timing_env,$(1)) TIMING_CORNERS="$(VIEWS_TIMING_CORNERS)" \
+	  MODE_SDC=constraints/$(1).$$*.sdc SDC_OUT=$$@.tmp \
+	  $$(call views_run,$(VIEWS_ROOT)/flow/write_mode_sdc.tcl,$$(@D)/logs/sdc_$$*.log)
+	! grep -nE '$(VIEWS_SDC_HELP)' $$@.tmp
+	$(VIEWS_HEADER) $$@.tmp $(VIEWS_RULE)
+	mv $$@.tmp $$@
+
+# Both SDCs time alike, within half a picosecond
+$(VIEWS_OUT)/$(1)/sdc_check.rpt: $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/$(1)/$(1).$(mode).sdc) \
+                                 $(VIEWS_HOME)/compare_sdc.py $(VIEWS_HOME)/mode_slack.tcl
+	$(call views_timing_env,$(1)) TIMING_CORNERS="$(VIEWS_TIMING_CORNERS)" \
+	  VIEWS_TOOL=$(VIEWS_TOOL) VIEWS_THREADS=$(VIEWS_THREADS) \
+	  python3 $(VIEWS_HOME)/compare_sdc.py --jobs $(VIEWS_JOBS) $$@.tmp \
+	  $(foreach mode,$(VIEWS_MODES),$(mode)=constraints/$(1).$(mode).sdc:$(VIEWS_OUT)/$(1)/$(1).$(mode).sdc)
+	mv $$@.tmp $$@
+endef
+
+$(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+VIEWS_MANIFEST := $(VIEWS_OUT)/manifest.txt
+
+views-files: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_SMALL_$(level)) $(VIEWS_LARGE_$(level))) \
+             views-sdc-check views-manifest
+
+views-sdc-check: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_OUT)/$(level)/sdc_check.rpt)
+	cat $^
+
+views-manifest: $(VIEWS_MANIFEST)
+
+$(VIEWS_MANIFEST): $(foreach level,$(VIEWS_LEVELS),$(VIEWS_LARGE_$(level))) $(VIEWS_HOME)/views_manifest.py
+	python3 $(VIEWS_HOME)/views_manifest.py $(VIEWS_OUT) $@
+	cat $@
+
+# The layout rules rebuild the databases first; the views are then made in
+# a second pass, once their dates are final.
+views: jdu_slice-gds jdu_top-gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-files
+
+# Small text views for the repository, equal to the ones just built
+views-commit: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_SMALL_$(level)))
+	$(foreach level,$(VIEWS_LEVELS),mkdir -p $(VIEWS_COMMIT)/$(level) && \
+	  cp $(VIEWS_SMALL_$(level)) $(VIEWS_COMMIT)/$(level)/ &&) true
