@@ -34,4 +34,23 @@ foreach {check side} {setup max hold min} {
     set failed 1
   }
 }
+# Clock gate enables, timed at each gate's own early edge
+set enables {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  lappend enables [get_pins [get_full_name $gate]/ENA]
+}
+if { [llength $enables] == 0 } {
+  puts "FAIL flat gating: no clock gates found"
+  exit 1
+}
+foreach {check side} {setup max hold min} {
+  set slack [worst_slack_ps $side -to $enables]
+  puts [format "FIGURE flat_gating_%s_slack_%s_ns %.4f" $check $corner [expr { $slack / 1000.0 }]]
+  set verdict [expr { $slack >= 0.0 ? "PASS" : "FAIL" }]
+  puts [format "%s flat gating %s slack at %s: %.1f ps on %d gates" $verdict $check $corner \
+    $slack [llength $enables]]
+  if { $verdict == "FAIL" } {
+    set failed 1
+  }
+}
 exit $failed
