@@ -9,6 +9,7 @@ module jdu_cpl_group
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // heads of the four lane skids, {status, tag}
   input  logic [3:0]               head_valid,
@@ -49,6 +50,20 @@ module jdu_cpl_group
   assign head = head_word;
 
   // --------------------------------------------------------------------------
+  // Credit and arbiter clock
+  // --------------------------------------------------------------------------
+  // Grants need a lane head and credits move on a send or a return, so the
+  // registered heads and returns stand in for the late grant.
+  logic count_clk;
+
+  jdu_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      ((head_valid != '0) | (credit_return != '0) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Lane choice for each pipeline
   // --------------------------------------------------------------------------
   // A lane head belongs to exactly one pipeline, so no lane is popped twice.
@@ -60,7 +75,7 @@ module jdu_cpl_group
     end
 
     jdu_top_rr_arbiter u_arbiter (
-      .clk     (clk),
+      .clk     (count_clk),
       .rst_n   (rst_n),
       .request (request[slice]),
       .advance (credit_ok[slice]),
@@ -89,7 +104,7 @@ module jdu_cpl_group
       .WIDTH       (CREDIT_BITS),
       .RESET_VALUE (LINK_DEPTH)
     ) u_credits (
-      .clk   (clk),
+      .clk   (count_clk),
       .rst_n (rst_n),
       .up    (credit_return[slice]),
       .down  (send[slice]),
@@ -115,8 +130,21 @@ module jdu_cpl_group
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < SLICES; slice++) begin
+  // A link word is read only under its valid, so the links load while a
+  // lane head waits and hold otherwise. The heads' own valids stand in for
+  // the requests, which would load the skid's head select further. The
+  // reset still clears the words to keep them known.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_send
+    logic send_clk;
+
+    jdu_clock_gate u_send_gate (
+      .clk         (clk),
+      .enable      ((head_valid != '0) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (send_clk)
+    );
+
+    always_ff @(posedge send_clk) begin
       send_word[slice] <= chosen[slice];
     end
   end

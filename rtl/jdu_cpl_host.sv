@@ -7,6 +7,7 @@ module jdu_cpl_host
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // retire results from the slices
   input  logic [SLICES-1:0]           retire_valid,
@@ -56,6 +57,7 @@ module jdu_cpl_host
     ) u_result (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .write      (accepted[slice]),
       .write_data (fifo_write[slice]),
       .pop        (result_popped[slice]),
@@ -74,7 +76,17 @@ module jdu_cpl_host
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pools read a handle only under its release valid
+  logic release_clk;
+
+  jdu_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      ((retire_valid != '0) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
     for (int slice = 0; slice < SLICES; slice++) begin
       release_handle[slice] <= retire_result[slice].handle[6:0];
     end
@@ -107,7 +119,19 @@ module jdu_cpl_host
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The port loads a zero word while it is empty and no result waits, so
+  // its valid and word change only while one of them is set. The hold
+  // multiplexer stays for a stalled word.
+  logic host_clk;
+
+  jdu_clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (host_cpl_valid | (fifo_valid != '0) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (host_clk)
+  );
+
+  always_ff @(posedge host_clk) begin
     if (!rst_n) begin
       host_cpl_valid <= 1'b0;
     end else if (host_load) begin
@@ -117,7 +141,7 @@ module jdu_cpl_host
 
   assign host_cpl_word.zero = '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge host_clk) begin
     if (host_load) begin
       host_cpl_word.seq       <= picked.seq;
       host_cpl_word.stage     <= picked.stage;
@@ -130,13 +154,27 @@ module jdu_cpl_host
   // Retire count
   // --------------------------------------------------------------------------
   logic taken;
+  logic retires_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      taken   <= 1'b0;
+      taken <= 1'b0;
+    end else begin
+      taken <= host_cpl_valid & host_cpl_ready;
+    end
+  end
+
+  jdu_clock_gate u_retires_gate (
+    .clk         (clk),
+    .enable      (taken | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (retires_clk)
+  );
+
+  always_ff @(posedge retires_clk) begin
+    if (!rst_n) begin
       retires <= '0;
     end else begin
-      taken   <= host_cpl_valid & host_cpl_ready;
       retires <= retires + 32'(taken);
     end
   end

@@ -59,36 +59,24 @@ module jdu_cpl_path
   // --------------------------------------------------------------------------
   // Lane skids
   // --------------------------------------------------------------------------
-  logic [GROUPS-1:0]            hold_clk;
-  logic [LANES-1:0]             hold_load;
   logic [LANES-1:0]             head_valid;
   logic [LANES-1:0][23:0]       head_word;
   logic [LANES-1:0]             head_pop;
-
-  for (genvar group = 0; group < GROUPS; group++) begin : g_gate
-    jdu_clock_gate u_hold_gate (
-      .clk         (clk),
-      .enable      (|hold_load[4*group +: 4]),
-      .test_enable (scan_en),
-      .gated_clk   (hold_clk[group])
-    );
-  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     jdu_top_skid #(
       .WIDTH (24)
     ) u_skid (
       .clk       (clk),
-      .hold_clk  (hold_clk[lane / 4]),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .allow     (allow),
       .in_valid  (lane_cpl_valid[lane]),
       .in_ready  (lane_cpl_ready[lane]),
       .in_data   (lane_cpl_word[lane][23:0]),
       .out_valid (head_valid[lane]),
       .out_data  (head_word[lane]),
-      .out_pop   (head_pop[lane]),
-      .hold_load (hold_load[lane])
+      .out_pop   (head_pop[lane])
     );
   end
 
@@ -116,6 +104,7 @@ module jdu_cpl_path
     ) u_group (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .head_valid    (head_valid[4*group +: 4]),
       .head_word     (head_word[4*group +: 4]),
       .head_pop      (head_pop[4*group +: 4]),
@@ -150,6 +139,7 @@ module jdu_cpl_path
     ) u_pipe (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .link_valid      (pipe_link_valid[slice]),
       .link_word       (pipe_link_word[slice]),
       .link_credit     (link_credit[slice]),
@@ -175,6 +165,7 @@ module jdu_cpl_path
   jdu_cpl_host u_host (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .retire_valid    (retire_valid),
     .retire_result   (retire_result),
     .release_valid   (release_valid),
@@ -212,13 +203,29 @@ module jdu_cpl_path
       free_error   <= 1'b0;
       stage_error  <= 1'b0;
       reject_error <= '0;
-      drops        <= '0;
     end else begin
       reject_seen  <= reject;
       free_error   <= (free_error & !error_clear[0]) | (drop_free != '0);
       stage_error  <= (stage_error & !error_clear[1]) | (drop_stage != '0);
       reject_error <= (reject_error & ~error_clear[7:4]) | reject_seen;
-      drops        <= drops + 32'(drop_count);
+    end
+  end
+
+  // Drop count
+  logic drops_clk;
+
+  jdu_clock_gate u_drops_gate (
+    .clk         (clk),
+    .enable      ((dropped != '0) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (drops_clk)
+  );
+
+  always_ff @(posedge drops_clk) begin
+    if (!rst_n) begin
+      drops <= '0;
+    end else begin
+      drops <= drops + 32'(drop_count);
     end
   end
 

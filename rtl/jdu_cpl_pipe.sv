@@ -10,6 +10,7 @@ module jdu_cpl_pipe
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // links from the four group registers
   input  logic [3:0]              link_valid,
@@ -72,6 +73,7 @@ module jdu_cpl_pipe
     ) u_link (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .write      (link_valid[group]),
       .write_data (link_word[group]),
       .pop        (link_pop[group]),
@@ -95,9 +97,20 @@ module jdu_cpl_pipe
   entry_t      picked;
   logic [3:0]  choice;
   logic        lookup_open;
+  logic        lookup_clk;
+
+  // The lookup stage and the arbiter load only with a link head waiting.
+  // The stage's own opening is late (it needs the table's read data), so
+  // the gate opens on the heads alone and the hold multiplexer stays.
+  jdu_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      ((head_valid != '0) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
 
   jdu_top_rr_arbiter u_arbiter (
-    .clk     (clk),
+    .clk     (lookup_clk),
     .rst_n   (rst_n),
     .request (head_valid),
     .advance (lookup_open),
@@ -143,7 +156,7 @@ module jdu_cpl_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lookup_clk) begin
     if (lookup_open && picked_valid) begin
       lookup        <= picked;
       lookup_in_use <= picked_in_use;
@@ -202,18 +215,36 @@ module jdu_cpl_pipe
     end
   end
 
-  // The handle's slice bits are constant in each pipeline
+  // The handle's slice bits are constant in each pipeline. The slice reads
+  // the operation only under its valid, and a send needs a waiting lookup,
+  // so the gates open on the registered lookup valid and the hold
+  // multiplexer stays.
   logic [6:0]  op_handle;
+  logic [1:0]  op_clk;
 
   assign cpl_op.handle = {2'(SLICE), op_handle};
 
-  always_ff @(posedge clk) begin
+  for (genvar part = 0; part < 2; part++) begin : g_op_gate
+    jdu_clock_gate u_op_gate (
+      .clk         (clk),
+      .enable      (lookup_valid),
+      .test_enable (scan_en),
+      .gated_clk   (op_clk[part])
+    );
+  end
+
+  always_ff @(posedge op_clk[0]) begin
     if (send) begin
       cpl_op.retire       <= is_retire;
       cpl_op.set          <= row.set;
       cpl_op.way          <= lookup.word.way;
       cpl_op.lane         <= {lookup.group, lookup.word.lane};
       op_handle           <= lookup.word.handle;
+    end
+  end
+
+  always_ff @(posedge op_clk[1]) begin
+    if (send) begin
       cpl_op.stage        <= is_next ? stage + 2'd1 : stage;
       cpl_op.seq          <= lookup.word.seq;
       cpl_op.payload      <= is_next ? {next_last, next_op} : row.requester;

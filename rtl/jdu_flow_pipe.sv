@@ -8,6 +8,7 @@ module jdu_flow_pipe
   input  logic                 core_clk,
   input  logic                 gated_clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic [LANES-1:0]     lane_enable,
 
   // input FIFOs
@@ -17,6 +18,7 @@ module jdu_flow_pipe
   input  cpl_op_t              cpl_head,
   output logic                 job_take,
   output logic                 cpl_take,
+  output logic                 job_deciding,
   output logic                 job_commit,
   output logic                 job_replay,
 
@@ -69,8 +71,19 @@ module jdu_flow_pipe
   // Boundary registers
   // ---------------------------------------------------------------------------
   logic [LANES-1:0] lane_enable_q;
+  logic             lane_enable_change;
+  logic             lane_enable_clk;
 
-  always_ff @(posedge core_clk) begin
+  assign lane_enable_change = !rst_n | (lane_enable != lane_enable_q);
+
+  jdu_clock_gate u_lane_enable_gate (
+    .clk         (core_clk),
+    .enable      (lane_enable_change),
+    .test_enable (scan_en),
+    .gated_clk   (lane_enable_clk)
+  );
+
+  always_ff @(posedge lane_enable_clk) begin
     if (!rst_n) begin
       lane_enable_q <= '0;
     end else begin
@@ -354,8 +367,9 @@ module jdu_flow_pipe
   logic                   retire_accept;
   logic                   next_accept;
 
-  assign s2_job = s2_valid & s2_op.is_job;
-  assign s2_cpl = s2_valid & !s2_op.is_job;
+  assign s2_job       = s2_valid & s2_op.is_job;
+  assign s2_cpl       = s2_valid & !s2_op.is_job;
+  assign job_deciding = s2_job;
 
   // JOB: hit, else way 0 if free or idle, else way 1
   assign hit     = match[0] | match[1];
@@ -554,6 +568,19 @@ module jdu_flow_pipe
   // ---------------------------------------------------------------------------
   // A JOB takes its slot in S2, so the next operation sees it. Slots come
   // back from an early retire in S2 and from a popped last stage.
+  logic [LANES-1:0] slot_busy;
+  logic             held_change;
+  logic             held_clk;
+
+  assign held_change = !rst_n | (slot_busy != lane_held);
+
+  jdu_clock_gate u_held_gate (
+    .clk         (core_clk),
+    .enable      (held_change),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_slots
     logic take;
     logic give;
@@ -570,11 +597,13 @@ module jdu_flow_pipe
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    assign slot_busy[lane] = slot_count[lane] != '0;
+
+    always_ff @(posedge held_clk) begin
       if (!rst_n) begin
         lane_held[lane] <= 1'b0;
       end else begin
-        lane_held[lane] <= slot_count[lane] != '0;
+        lane_held[lane] <= slot_busy[lane];
       end
     end
 
@@ -611,25 +640,63 @@ module jdu_flow_pipe
   logic [STATUS_BITS-1:0]  retire_status_q;
   logic [15:0]             retire_requester_q;
 
+  // The result fields follow s2_op by one cycle, also outside a retire, so
+  // the gate opens for every load of s2_op and not only for a valid one. A
+  // replayed job still loads s2_op.
+  logic s2_loaded;
+  logic retire_enable;
+  logic retire_low_clk;
+  logic retire_high_clk;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      retire_valid       <= 1'b0;
-      retire_accept_q    <= 1'b0;
-      retire_handle_q    <= '0;
-      retire_seq_q       <= '0;
-      retire_stage_q     <= '0;
-      retire_status_q    <= '0;
-      retire_requester_q <= '0;
-      reject             <= 1'b0;
+      s2_loaded <= 1'b0;
     end else begin
-      retire_valid       <= s2_cpl & s2_op.retire;
-      retire_accept_q    <= retire_accept;
-      retire_handle_q    <= s2_op.handle;
-      retire_seq_q       <= s2_op.seq;
-      retire_stage_q     <= s2_op.stage;
-      retire_status_q    <= s2_op.status;
+      s2_loaded <= s1_valid;
+    end
+  end
+
+  assign retire_enable = !rst_n | s2_loaded | retire_valid | reject;
+
+  jdu_clock_gate u_retire_low_gate (
+    .clk         (core_clk),
+    .enable      (retire_enable),
+    .test_enable (scan_en),
+    .gated_clk   (retire_low_clk)
+  );
+
+  jdu_clock_gate u_retire_high_gate (
+    .clk         (core_clk),
+    .enable      (retire_enable),
+    .test_enable (scan_en),
+    .gated_clk   (retire_high_clk)
+  );
+
+  always_ff @(posedge retire_low_clk) begin
+    if (!rst_n) begin
+      retire_valid    <= 1'b0;
+      retire_accept_q <= 1'b0;
+      retire_handle_q <= '0;
+      retire_seq_q    <= '0;
+      retire_stage_q  <= '0;
+      retire_status_q <= '0;
+      reject          <= 1'b0;
+    end else begin
+      retire_valid    <= s2_cpl & s2_op.retire;
+      retire_accept_q <= retire_accept;
+      retire_handle_q <= s2_op.handle;
+      retire_seq_q    <= s2_op.seq;
+      retire_stage_q  <= s2_op.stage;
+      retire_status_q <= s2_op.status;
+      reject          <= s2_cpl & !cpl_ok;
+    end
+  end
+
+  always_ff @(posedge retire_high_clk) begin
+    if (!rst_n) begin
+      retire_requester_q <= '0;
+    end else begin
       retire_requester_q <= s2_op.payload;
-      reject             <= s2_cpl & !cpl_ok;
     end
   end
 

@@ -40,33 +40,23 @@ module jdu_ingress
   // --------------------------------------------------------------------------
   // Skid buffer
   // --------------------------------------------------------------------------
-  logic       hold_clk;
-  logic       hold_load;
   logic       head_valid;
   job_word_t  head;
   logic       dispatch;
-
-  jdu_clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (hold_load),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
-  );
 
   jdu_top_skid #(
     .WIDTH (96)
   ) u_skid (
     .clk       (clk),
-    .hold_clk  (hold_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .allow     (allow),
     .in_valid  (ingress_valid),
     .in_ready  (ingress_ready),
     .in_data   (ingress_job),
     .out_valid (head_valid),
     .out_data  (head),
-    .out_pop   (dispatch),
-    .hold_load (hold_load)
+    .out_pop   (dispatch)
   );
 
   // --------------------------------------------------------------------------
@@ -81,6 +71,8 @@ module jdu_ingress
     jdu_ingress_pool u_pool (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .head_valid      (head_valid),
       .take            (take[slice]),
       .candidate_valid (candidate_valid[slice]),
       .candidate       (candidate[slice]),
@@ -91,7 +83,26 @@ module jdu_ingress
     );
   end
 
+  // The sum follows the pools one cycle late
+  logic  pools_moved;
+  logic  in_use_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pools_moved <= 1'b0;
+    end else begin
+      pools_moved <= head_valid | (release_valid != '0);
+    end
+  end
+
+  jdu_clock_gate u_in_use_gate (
+    .clk         (clk),
+    .enable      (pools_moved | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (in_use_clk)
+  );
+
+  always_ff @(posedge in_use_clk) begin
     if (!rst_n) begin
       handles_in_use <= '0;
     end else begin
@@ -114,12 +125,22 @@ module jdu_ingress
     end
   end
 
+  // A take needs the skid head, so the head and the returns open the gate
+  logic credit_clk;
+
+  jdu_clock_gate u_credit_gate (
+    .clk         (clk),
+    .enable      (head_valid | (credit_return != '0) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (credit_clk)
+  );
+
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
     jdu_top_updown #(
       .WIDTH       (CREDIT_BITS),
       .RESET_VALUE (JOB_FIFO_DEPTH)
     ) u_credits (
-      .clk   (clk),
+      .clk   (credit_clk),
       .rst_n (rst_n),
       .up    (credit_return[slice]),
       .down  (take[slice]),
@@ -160,18 +181,47 @@ module jdu_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The dispatch comes late through the hash and the credits. The slices
+  // and the table read these registers only under their valids, so the
+  // gates open on the skid head and the hold multiplexers stay.
+  logic [3:0] dispatch_clk;
+
+  for (genvar part = 0; part < 4; part++) begin : g_dispatch_gate
+    jdu_clock_gate u_dispatch_gate (
+      .clk         (clk),
+      .enable      (head_valid),
+      .test_enable (scan_en),
+      .gated_clk   (dispatch_clk[part])
+    );
+  end
+
+  always_ff @(posedge dispatch_clk[0]) begin
     if (dispatch) begin
-      job_op.flow        <= head.flow;
-      job_op.set         <= set_of;
-      job_op.handle      <= {slice_of, candidate[slice_of]};
-      job_op.last        <= !head.stage1.valid;
-      job_op.op          <= head.stage0.op;
+      job_op.flow <= head.flow;
+    end
+  end
+
+  always_ff @(posedge dispatch_clk[1]) begin
+    if (dispatch) begin
+      job_op.set    <= set_of;
+      job_op.handle <= {slice_of, candidate[slice_of]};
+      job_op.last   <= !head.stage1.valid;
+      job_op.op     <= head.stage0.op;
+    end
+  end
+
+  always_ff @(posedge dispatch_clk[2]) begin
+    if (dispatch) begin
       row_handle         <= {slice_of, candidate[slice_of]};
       row_data.set       <= set_of;
-      row_data.stage2    <= head.stage2;
-      row_data.stage1    <= head.stage1;
       row_data.requester <= head.requester;
+    end
+  end
+
+  always_ff @(posedge dispatch_clk[3]) begin
+    if (dispatch) begin
+      row_data.stage2 <= head.stage2;
+      row_data.stage1 <= head.stage1;
     end
   end
 
@@ -179,14 +229,28 @@ module jdu_ingress
   // Job count
   // --------------------------------------------------------------------------
   logic accepted;
+  logic jobs_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accepted <= 1'b0;
-      jobs     <= '0;
     end else begin
       accepted <= ingress_valid & ingress_ready;
-      jobs     <= jobs + 32'(accepted);
+    end
+  end
+
+  jdu_clock_gate u_jobs_gate (
+    .clk         (clk),
+    .enable      (accepted | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (jobs_clk)
+  );
+
+  always_ff @(posedge jobs_clk) begin
+    if (!rst_n) begin
+      jobs <= '0;
+    end else begin
+      jobs <= jobs + 32'(accepted);
     end
   end
 

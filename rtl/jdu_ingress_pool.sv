@@ -5,8 +5,10 @@
 module jdu_ingress_pool (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
-  // allocation
+  // allocation, with the skid head that every take needs
+  input  logic          head_valid,
   input  logic          take,
   output logic          candidate_valid,
   output logic [6:0]    candidate,
@@ -68,7 +70,34 @@ module jdu_ingress_pool (
   assign group_bits  = search[8*group_index +: 8];
   assign bit_index   = first_of_8(group_bits);
 
-  always_ff @(posedge clk) begin
+  // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+  // The take is late (hash and credits), so the registered skid head stands
+  // in for it. Every register below keeps its own load condition.
+  logic        map_enable;
+  logic [3:0]  map_clk;
+  logic        count_clk;
+
+  assign map_enable = head_valid | release_valid | !rst_n;
+
+  for (genvar part = 0; part < 4; part++) begin : g_map_gate
+    jdu_clock_gate u_map_gate (
+      .clk         (clk),
+      .enable      (map_enable),
+      .test_enable (scan_en),
+      .gated_clk   (map_clk[part])
+    );
+  end
+
+  jdu_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (map_enable | !candidate_valid),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else if (take || !candidate_valid) begin
@@ -76,7 +105,7 @@ module jdu_ingress_pool (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (take || !candidate_valid) begin
       candidate <= {group_index, bit_index};
     end
@@ -91,18 +120,21 @@ module jdu_ingress_pool (
   assign taken_bit    = take ? candidate_bit : 128'd0;
   assign released_bit = release_valid ? (128'd1 << release_handle) : 128'd0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_map <= '1;
-    end else begin
-      free_map <= (free_map & ~taken_bit) | released_bit;
+  for (genvar part = 0; part < 4; part++) begin : g_map
+    always_ff @(posedge map_clk[part]) begin
+      if (!rst_n) begin
+        free_map[32*part +: 32] <= '1;
+      end else begin
+        free_map[32*part +: 32] <= (free_map[32*part +: 32] & ~taken_bit[32*part +: 32])
+                                 | released_bit[32*part +: 32];
+      end
     end
   end
 
   jdu_top_updown #(
     .WIDTH (8)
   ) u_in_use (
-    .clk   (clk),
+    .clk   (count_clk),
     .rst_n (rst_n),
     .up    (take),
     .down  (release_valid),

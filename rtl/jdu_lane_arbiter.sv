@@ -7,6 +7,7 @@ module jdu_lane_arbiter
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // slices
   input  logic [SLICES-1:0]  enqueue,
@@ -35,6 +36,23 @@ module jdu_lane_arbiter
   logic [SLICES-1:0]                   next_grant;
   logic [RESERVED_BITS-1:0]            reserved;
   logic                                room;
+  logic                                queued_any;
+  logic                                issued_seen;
+  logic [COUNT_BITS-1:0]               outstanding;
+  logic                                count_clk;
+
+  // --------------------------------------------------------------------------
+  // Counter clock
+  // --------------------------------------------------------------------------
+  // A grant needs a queued or arriving word, so the mirrors, the reserved
+  // count and the round-robin pointer move only while one is seen. The
+  // outstanding count moves on an issue seen or a completion.
+  jdu_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      ((enqueue != '0) | queued_any | issued | issued_seen | completed | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -47,7 +65,7 @@ module jdu_lane_arbiter
   assign next_grant = choice & {SLICES{room}};
 
   jdu_top_rr_arbiter u_arbiter (
-    .clk     (clk),
+    .clk     (count_clk),
     .rst_n   (rst_n),
     .request (has_word),
     .advance (room),
@@ -67,7 +85,7 @@ module jdu_lane_arbiter
   jdu_top_updown #(
     .WIDTH (RESERVED_BITS)
   ) u_reserved (
-    .clk   (clk),
+    .clk   (count_clk),
     .rst_n (rst_n),
     .up    (next_grant != '0),
     .down  (issued),
@@ -81,7 +99,7 @@ module jdu_lane_arbiter
     jdu_top_updown #(
       .WIDTH (MIRROR_BITS)
     ) u_queued (
-      .clk   (clk),
+      .clk   (count_clk),
       .rst_n (rst_n),
       .up    (enqueue[slice]),
       .down  (next_grant[slice]),
@@ -94,21 +112,21 @@ module jdu_lane_arbiter
   // --------------------------------------------------------------------------
   // Stages out on the lane are counted from the issue to the completion. A
   // stray completion must not wrap the count, so it stops at zero.
-  logic                   issued_seen;
-  logic [COUNT_BITS-1:0]  outstanding;
-  logic                   queued_any;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued_seen <= 1'b0;
-      outstanding <= '0;
     end else begin
       issued_seen <= issued;
-      if (issued_seen && !completed) begin
-        outstanding <= outstanding + 1'b1;
-      end else if (!issued_seen && completed && outstanding != '0) begin
-        outstanding <= outstanding - 1'b1;
-      end
+    end
+  end
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else if (issued_seen && !completed) begin
+      outstanding <= outstanding + 1'b1;
+    end else if (!issued_seen && completed && outstanding != '0) begin
+      outstanding <= outstanding - 1'b1;
     end
   end
 

@@ -6,8 +6,8 @@ module jdu_lane_fifo
   import jdu_pkg::*;
 (
   input  logic         clk,
-  input  logic         gated_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // merged head words
   input  logic         write,
@@ -39,7 +39,19 @@ module jdu_lane_fifo
   assign from_store = load & (stored != 2'd0);
   assign kept       = write & !(load & (stored == 2'd0));
 
-  always_ff @(posedge clk) begin
+  // The output register loads whenever it is empty, but it then takes the
+  // merged heads, which are zero outside an arrival. The gate therefore
+  // opens only for a word held, stored or arriving, and for the reset.
+  logic  port_clk;
+
+  jdu_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (issue_valid | write | (stored != 2'd0) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else if (load) begin
@@ -55,7 +67,7 @@ module jdu_lane_fifo
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (load) begin
       issue_word <= (stored != 2'd0) ? stored_head : write_data;
     end
@@ -67,13 +79,32 @@ module jdu_lane_fifo
   // Every word is written at the write index, so that the ready input never
   // reaches the storage enables. The index moves on only for a word that
   // stays.
-  always_ff @(posedge gated_clk) begin
-    if (write) begin
-      entries[write_index] <= write_data;
+  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    jdu_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write && write_index == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= write_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Indices and count
+  logic index_clk;
+
+  jdu_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (write | (stored != 2'd0) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     if (!rst_n) begin
       write_index <= 2'd0;
     end else if (kept) begin
@@ -81,7 +112,7 @@ module jdu_lane_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge index_clk) begin
     if (!rst_n) begin
       read_index <= 2'd0;
     end else if (from_store) begin
@@ -92,7 +123,7 @@ module jdu_lane_fifo
   jdu_top_updown #(
     .WIDTH (2)
   ) u_stored (
-    .clk   (clk),
+    .clk   (index_clk),
     .rst_n (rst_n),
     .up    (kept),
     .down  (from_store),

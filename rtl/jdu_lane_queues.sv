@@ -8,6 +8,7 @@ module jdu_lane_queues
   input  logic                core_clk,
   input  logic                gated_clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // from S3
   input  logic                write,
@@ -37,6 +38,7 @@ module jdu_lane_queues
       .core_clk     (core_clk),
       .gated_clk    (gated_clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .write        (lane_write[lane]),
       .write_word   (write_word),
       .grant        (lane_grant[lane]),

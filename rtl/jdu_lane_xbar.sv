@@ -26,22 +26,7 @@ module jdu_lane_xbar
   output logic [LANES-1:0]               lane_busy
 );
 
-  localparam int GROUPS = LANES / 4;
-
-  logic [GROUPS-1:0]  store_clk;
-  logic [LANES-1:0]   arrives;
-
-  // --------------------------------------------------------------------------
-  // Storage clock gates
-  // --------------------------------------------------------------------------
-  for (genvar group = 0; group < GROUPS; group++) begin : g_gate
-    jdu_clock_gate u_store_gate (
-      .clk         (clk),
-      .enable      (|arrives[4*group +: 4]),
-      .test_enable (scan_en),
-      .gated_clk   (store_clk[group])
-    );
-  end
+  logic [LANES-1:0]  arrives;
 
   // --------------------------------------------------------------------------
   // Lanes
@@ -68,6 +53,7 @@ module jdu_lane_xbar
     jdu_lane_arbiter u_arbiter (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .enqueue      (enqueue),
       .held         (held),
       .grant        (grant),
@@ -79,8 +65,8 @@ module jdu_lane_xbar
 
     jdu_lane_fifo u_fifo (
       .clk         (clk),
-      .gated_clk   (store_clk[lane / 4]),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .write       (arrives[lane]),
       .write_data  (merged),
       .issue_valid (lane_issue_valid[lane]),
@@ -108,6 +94,12 @@ module jdu_lane_xbar
     a_one_head: assert property (
       @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       $onehot0(head_live));
+
+    // The output register's gate stays shut while no word arrives. That is
+    // exact only while every head is zero outside its grant.
+    a_quiet_heads: assert property (
+      @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+      !arrives[lane] |-> merged == '0);
   end
 
 endmodule

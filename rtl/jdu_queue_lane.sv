@@ -8,6 +8,7 @@ module jdu_queue_lane
   input  logic         core_clk,
   input  logic         gated_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         write,
   input  issue_word_t  write_word,
@@ -93,19 +94,32 @@ module jdu_queue_lane
   // ---------------------------------------------------------------------------
   // Boundary registers
   // ---------------------------------------------------------------------------
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      head <= '0;
-    end else begin
-      head <= grant ? head_word : '0;
-    end
-  end
+  // The grant arrives too late for a gate enable, so the head gate opens
+  // while the queue holds a word and for one cycle after a grant. The head
+  // still clears outside a grant, which the top's OR merge of the lanes
+  // needs.
+  logic head_loaded;
+  logic head_enable;
+  logic head_clk;
 
-  always_ff @(posedge core_clk) begin
+  assign head_enable = !rst_n | write | enqueue | not_empty | head_loaded;
+
+  jdu_clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (head_enable),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (!rst_n) begin
-      enqueue <= 1'b0;
+      head        <= '0;
+      head_loaded <= 1'b0;
+      enqueue     <= 1'b0;
     end else begin
-      enqueue <= write;
+      head        <= grant ? head_word : '0;
+      head_loaded <= grant;
+      enqueue     <= write;
     end
   end
 

@@ -21,6 +21,7 @@ module jdu_regs
   // core domain
   input  logic                   core_clk,
   input  logic                   core_rst_n,
+  input  logic                   scan_en,
   input  logic                   apb_rst_core_n,
   output logic                   enable_applied,
   output logic [LANES-1:0]       lanes_applied,
@@ -299,19 +300,40 @@ module jdu_regs
   // --------------------------------------------------------------------------
   // Captured one cycle after the apply, so that it shows the new
   // configuration and the cleared errors.
-  always_ff @(posedge core_clk) begin
-    if (applying) begin
-      snapshot.enable       <= enable_applied;
-      snapshot.clear_done   <= clear_done;
-      snapshot.handles      <= handles_in_use;
-      snapshot.error_reject <= error[7:4];
-      snapshot.error_drop   <= error[1:0];
-      snapshot.jobs         <= jobs;
-      snapshot.retires      <= retires;
-      snapshot.drops        <= drops;
-      snapshot.busy         <= lane_busy;
-      snapshot.lanes        <= lanes_applied;
-    end
+  logic [4:0] snapshot_clk;
+
+  for (genvar part = 0; part < 5; part++) begin : g_snapshot_gate
+    jdu_clock_gate u_snapshot_gate (
+      .clk         (core_clk),
+      .enable      (applying),
+      .test_enable (scan_en),
+      .gated_clk   (snapshot_clk[part])
+    );
+  end
+
+  always_ff @(posedge snapshot_clk[0]) begin
+    snapshot.enable       <= enable_applied;
+    snapshot.clear_done   <= clear_done;
+    snapshot.handles      <= handles_in_use;
+    snapshot.error_reject <= error[7:4];
+    snapshot.error_drop   <= error[1:0];
+  end
+
+  always_ff @(posedge snapshot_clk[1]) begin
+    snapshot.jobs <= jobs;
+  end
+
+  always_ff @(posedge snapshot_clk[2]) begin
+    snapshot.retires <= retires;
+  end
+
+  always_ff @(posedge snapshot_clk[3]) begin
+    snapshot.drops <= drops;
+  end
+
+  always_ff @(posedge snapshot_clk[4]) begin
+    snapshot.busy  <= lane_busy;
+    snapshot.lanes <= lanes_applied;
   end
 
 endmodule

@@ -74,28 +74,31 @@ module jdu_slice
   cpl_op_t  cpl_head;
   logic     job_take;
   logic     cpl_take;
+  logic     job_deciding;
   logic     job_commit;
   logic     job_replay;
 
   jdu_slice_in u_in (
-    .core_clk   (core_clk),
-    .gated_clk  (gated_clk),
-    .rst_n      (rst_n),
-    .job_valid  (job_valid),
-    .job_op     (job_op),
-    .job_credit (job_credit),
-    .cpl_valid  (cpl_valid),
-    .cpl_op     (cpl_op),
-    .cpl_credit (cpl_credit),
-    .job_ready  (job_ready),
-    .job_head   (job_head),
-    .cpl_ready  (cpl_ready),
-    .cpl_head   (cpl_head),
-    .job_take   (job_take),
-    .cpl_take   (cpl_take),
-    .job_commit (job_commit),
-    .job_replay (job_replay),
-    .busy       (in_busy)
+    .core_clk     (core_clk),
+    .gated_clk    (gated_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .job_valid    (job_valid),
+    .job_op       (job_op),
+    .job_credit   (job_credit),
+    .cpl_valid    (cpl_valid),
+    .cpl_op       (cpl_op),
+    .cpl_credit   (cpl_credit),
+    .job_ready    (job_ready),
+    .job_head     (job_head),
+    .cpl_ready    (cpl_ready),
+    .cpl_head     (cpl_head),
+    .job_take     (job_take),
+    .cpl_take     (cpl_take),
+    .job_deciding (job_deciding),
+    .job_commit   (job_commit),
+    .job_replay   (job_replay),
+    .busy         (in_busy)
   );
 
   // ---------------------------------------------------------------------------
@@ -110,6 +113,7 @@ module jdu_slice
     .core_clk      (core_clk),
     .gated_clk     (gated_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .lane_enable   (lane_enable),
     .job_ready     (job_ready),
     .job_head      (job_head),
@@ -117,6 +121,7 @@ module jdu_slice
     .cpl_head      (cpl_head),
     .job_take      (job_take),
     .cpl_take      (cpl_take),
+    .job_deciding  (job_deciding),
     .job_commit    (job_commit),
     .job_replay    (job_replay),
     .queue_write   (queue_write),
@@ -138,6 +143,7 @@ module jdu_slice
     .core_clk     (core_clk),
     .gated_clk    (gated_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .write        (queue_write),
     .write_lane   (queue_lane),
     .write_word   (queue_word),

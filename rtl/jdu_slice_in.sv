@@ -8,6 +8,7 @@ module jdu_slice_in
   input  logic         core_clk,
   input  logic         gated_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // ports
   input  logic         job_valid,
@@ -26,6 +27,7 @@ module jdu_slice_in
   input  logic         cpl_take,
 
   // stage S2
+  input  logic         job_deciding,
   input  logic         job_commit,
   input  logic         job_replay,
 
@@ -41,22 +43,85 @@ module jdu_slice_in
   // ---------------------------------------------------------------------------
   // Input registers
   // ---------------------------------------------------------------------------
+  // The valid and data of a port share one enable and split over two gates.
+  // The data holds between transfers, and every reader takes it only under
+  // its valid.
   logic     job_valid_q;
   job_op_t  job_op_q;
   logic     cpl_valid_q;
   cpl_op_t  cpl_op_q;
 
-  always_ff @(posedge core_clk) begin
+  logic     job_port_enable;
+  logic     cpl_port_enable;
+  logic     job_low_clk;
+  logic     job_high_clk;
+  logic     cpl_low_clk;
+  logic     cpl_high_clk;
+
+  assign job_port_enable = !rst_n | job_valid | job_valid_q;
+  assign cpl_port_enable = !rst_n | cpl_valid | cpl_valid_q;
+
+  jdu_clock_gate u_job_low_gate (
+    .clk         (core_clk),
+    .enable      (job_port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (job_low_clk)
+  );
+
+  jdu_clock_gate u_job_high_gate (
+    .clk         (core_clk),
+    .enable      (job_port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (job_high_clk)
+  );
+
+  jdu_clock_gate u_cpl_low_gate (
+    .clk         (core_clk),
+    .enable      (cpl_port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cpl_low_clk)
+  );
+
+  jdu_clock_gate u_cpl_high_gate (
+    .clk         (core_clk),
+    .enable      (cpl_port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cpl_high_clk)
+  );
+
+  always_ff @(posedge job_low_clk) begin
     if (!rst_n) begin
-      job_valid_q <= 1'b0;
-      job_op_q    <= '0;
-      cpl_valid_q <= 1'b0;
-      cpl_op_q    <= '0;
+      job_valid_q    <= 1'b0;
+      job_op_q[31:0] <= '0;
     end else begin
-      job_valid_q <= job_valid;
-      job_op_q    <= job_op;
-      cpl_valid_q <= cpl_valid;
-      cpl_op_q    <= cpl_op;
+      job_valid_q    <= job_valid;
+      job_op_q[31:0] <= job_op[31:0];
+    end
+  end
+
+  always_ff @(posedge job_high_clk) begin
+    if (!rst_n) begin
+      job_op_q[63:32] <= '0;
+    end else begin
+      job_op_q[63:32] <= job_op[63:32];
+    end
+  end
+
+  always_ff @(posedge cpl_low_clk) begin
+    if (!rst_n) begin
+      cpl_valid_q    <= 1'b0;
+      cpl_op_q[26:0] <= '0;
+    end else begin
+      cpl_valid_q    <= cpl_valid;
+      cpl_op_q[26:0] <= cpl_op[26:0];
+    end
+  end
+
+  always_ff @(posedge cpl_high_clk) begin
+    if (!rst_n) begin
+      cpl_op_q[52:27] <= '0;
+    end else begin
+      cpl_op_q[52:27] <= cpl_op[52:27];
     end
   end
 
@@ -173,7 +238,21 @@ module jdu_slice_in
   // ---------------------------------------------------------------------------
   // Credits
   // ---------------------------------------------------------------------------
-  always_ff @(posedge core_clk) begin
+  // The commit is decided late in S2, so the gate opens for any job in S2
+  // instead.
+  logic credit_enable;
+  logic credit_clk;
+
+  assign credit_enable = !rst_n | job_deciding | cpl_ready | job_credit | cpl_credit;
+
+  jdu_clock_gate u_credit_gate (
+    .clk         (core_clk),
+    .enable      (credit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk) begin
     if (!rst_n) begin
       job_credit <= 1'b0;
       cpl_credit <= 1'b0;

@@ -166,6 +166,7 @@ module jdu_top
     .apb_pslverr    (apb_pslverr),
     .core_clk       (core_clk),
     .core_rst_n     (rst_n),
+    .scan_en        (scan_en),
     .apb_rst_core_n (apb_rst_core_n),
     .enable_applied (enable_applied),
     .lanes_applied  (lanes_applied),

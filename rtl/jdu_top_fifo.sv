@@ -8,6 +8,7 @@ module jdu_top_fifo #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              write,
   input  logic [WIDTH-1:0]  write_data,
   input  logic              pop,
@@ -26,14 +27,40 @@ module jdu_top_fifo #(
   assign out_valid = count != '0;
   assign out_data  = entries[read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      entries[write_pointer] <= write_data;
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    jdu_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write && write_pointer == POINTER_BITS'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= write_data;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Pointers and count
+  // --------------------------------------------------------------------------
+  // A pop needs a valid head, so the gate opens for a write, a stored word
+  // or the reset.
+  logic control_clk;
+
+  jdu_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (write | out_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // DEPTH is a power of two, so the pointers wrap on their own
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
     end else if (write) begin
@@ -41,7 +68,7 @@ module jdu_top_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
     end else if (pop) begin
@@ -52,7 +79,7 @@ module jdu_top_fifo #(
   jdu_top_updown #(
     .WIDTH (COUNT_BITS)
   ) u_count (
-    .clk   (clk),
+    .clk   (control_clk),
     .rst_n (rst_n),
     .up    (write),
     .down  (pop),
