@@ -19,8 +19,9 @@ LAYOUT_TOOL  := /usr/local/bin/laypnr
 LAYOUT_CORES := 4
 
 # The platform's list plus DFFHQx4, which has no scan twin. It must be given
-# here, since the platform's own setting overrides the design's.
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# here, since the platform's own setting overrides the design's. Clock gates
+# stay free, so that repair can size the RTL's ICGx1 up.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 layout_work    = $(abspath $(BUILD))/$(1)
 layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
