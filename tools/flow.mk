@@ -67,8 +67,14 @@ jdu_slice-cts: jdu_slice-place
 jdu_slice-route: jdu_slice-cts
 	$(call layout_make,jdu_slice) grt grt_figures route route_figures
 
+# The flow's GDS rule reads a phony target, so it would stream again at
+# every call. The GDS is made once for each final DEF.
+layout_gds = $(call layout_make,$(1)) $(call layout_results,$(1))/6_final.def final_figures && \
+  { test $(call layout_results,$(1))/6_final.gds -nt $(call layout_results,$(1))/6_final.def || \
+    $(call layout_make,$(1)) finish; }
+
 jdu_slice-gds: jdu_slice-route
-	$(call layout_make,jdu_slice) finish final_figures
+	$(call layout_gds,jdu_slice)
 
 # The top is built on the routed slice's views, whose arcs hold the slice's
 # own clock latency, and on its GDS.
@@ -87,37 +93,68 @@ jdu_top-route: jdu_top-cts
 	$(call layout_make,jdu_top) grt grt_figures route route_figures
 
 jdu_top-gds: jdu_top-route
-	$(call layout_make,jdu_top) finish final_figures
+	$(call layout_gds,jdu_top)
 
 else
 
 # ----------------------------------------------------------------------------
 # Stage inputs, read by the flow's own make
 # ----------------------------------------------------------------------------
-# A stage is rerun when its hooks change; a change of the design's settings
-# restarts from the floorplan.
+# A stage is rerun when the content of its inputs changes: each stage reads
+# a stamp of checksums that is rewritten only when one of them differs. A
+# change of the design's settings, libraries or views restarts from the
+# netlist.
 REPAIR_MODES_TCL := $(abspath $(dir $(LAYOUT_MK))../flow/repair_modes.tcl)
+INPUTS_DIR       := $(OBJECTS_DIR)/inputs
 
-$(RESULTS_DIR)/1_1_netlist.stamp: $(SYNTH_NETLIST_FILES) $(SDC_FILE)
+.PHONY: layout-inputs
+layout-inputs: ;
+
+# $(call stage_inputs,STAGE,FILES)
+define stage_inputs
+$(INPUTS_DIR)/$(1).sha256: layout-inputs
+	@mkdir -p $$(@D)
+	@$(if $(strip $(2)),sha256sum $(2),true) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_inputs,1_netlist,$(SYNTH_NETLIST_FILES) $(SDC_FILE)))
+$(eval $(call stage_inputs,1_design,$(DESIGN_CONFIG) $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS) \
+  $(filter-out $(WC_NLDM_LIB_FILES) $(BC_NLDM_LIB_FILES),$(SLOW_LIB_FILES) $(FAST_LIB_FILES))))
+$(eval $(call stage_inputs,2_1_floorplan,$(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)))
+$(eval $(call stage_inputs,2_2_floorplan_macro,$(MACRO_PLACEMENT_TCL) $(PRE_MACRO_PLACE_TCL) $(POST_MACRO_PLACE_TCL)))
+$(eval $(call stage_inputs,2_3_floorplan_tapcell,$(TAPCELL_TCL) $(PRE_TAPCELL_TCL) $(POST_TAPCELL_TCL)))
+$(eval $(call stage_inputs,2_4_floorplan_pdn,$(PDN_TCL) $(PRE_PDN_TCL) $(POST_PDN_TCL)))
+$(eval $(call stage_inputs,3_1_place_gp_skip_io,$(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL)))
+$(eval $(call stage_inputs,3_2_place_iop,$(PRE_IO_PLACEMENT_TCL) $(POST_IO_PLACEMENT_TCL)))
+$(eval $(call stage_inputs,3_3_place_gp,$(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)))
+$(eval $(call stage_inputs,3_4_place_resized,$(PRE_RESIZE_TCL) $(POST_RESIZE_TCL)))
+$(eval $(call stage_inputs,3_5_place_dp,$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)))
+$(eval $(call stage_inputs,4_1_cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(LEVEL_SDC) $(REPAIR_MODES_TCL)))
+$(eval $(call stage_inputs,5_1_grt,$(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(GRT_SETTINGS_TCL) $(REPAIR_MODES_TCL)))
+$(eval $(call stage_inputs,5_2_route,$(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(REPAIR_MODES_TCL)))
+$(eval $(call stage_inputs,6_report,$(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL)))
+
+$(RESULTS_DIR)/1_1_netlist.stamp: $(INPUTS_DIR)/1_netlist.sha256 $(INPUTS_DIR)/1_design.sha256
 	mkdir -p $(RESULTS_DIR)
-	cp -p $(SYNTH_NETLIST_FILES) $(RESULTS_DIR)/1_2_yosys.v
-	cp -p $(SDC_FILE) $(RESULTS_DIR)/1_2_yosys.sdc
+	cp $(SYNTH_NETLIST_FILES) $(RESULTS_DIR)/1_2_yosys.v
+	cp $(SDC_FILE) $(RESULTS_DIR)/1_2_yosys.sdc
 	touch $@
 
-$(RESULTS_DIR)/1_synth.odb:            $(RESULTS_DIR)/1_1_netlist.stamp
-$(RESULTS_DIR)/2_1_floorplan.odb:      $(DESIGN_CONFIG) $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
-$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(PRE_MACRO_PLACE_TCL) $(POST_MACRO_PLACE_TCL)
-$(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(PRE_TAPCELL_TCL) $(POST_TAPCELL_TCL)
-$(RESULTS_DIR)/2_4_floorplan_pdn.odb:  $(PRE_PDN_TCL) $(POST_PDN_TCL)
-$(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
-$(RESULTS_DIR)/3_2_place_iop.odb:      $(PRE_IO_PLACEMENT_TCL) $(POST_IO_PLACEMENT_TCL)
-$(RESULTS_DIR)/3_3_place_gp.odb:       $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
-$(RESULTS_DIR)/3_4_place_resized.odb:  $(PRE_RESIZE_TCL) $(POST_RESIZE_TCL)
-$(RESULTS_DIR)/3_5_place_dp.odb:       $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
-$(RESULTS_DIR)/4_1_cts.odb:            $(PRE_CTS_TCL) $(POST_CTS_TCL) $(LEVEL_SDC) $(REPAIR_MODES_TCL)
-$(RESULTS_DIR)/5_1_grt.odb:            $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(GRT_SETTINGS_TCL) $(REPAIR_MODES_TCL)
-$(RESULTS_DIR)/5_2_route.odb:          $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(REPAIR_MODES_TCL)
-$(LOG_DIR)/6_report.log:               $(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL)
+$(RESULTS_DIR)/1_synth.odb:               $(RESULTS_DIR)/1_1_netlist.stamp
+$(RESULTS_DIR)/2_1_floorplan.odb:         $(INPUTS_DIR)/2_1_floorplan.sha256
+$(RESULTS_DIR)/2_2_floorplan_macro.odb:   $(INPUTS_DIR)/2_2_floorplan_macro.sha256
+$(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(INPUTS_DIR)/2_3_floorplan_tapcell.sha256
+$(RESULTS_DIR)/2_4_floorplan_pdn.odb:     $(INPUTS_DIR)/2_4_floorplan_pdn.sha256
+$(RESULTS_DIR)/3_1_place_gp_skip_io.odb:  $(INPUTS_DIR)/3_1_place_gp_skip_io.sha256
+$(RESULTS_DIR)/3_2_place_iop.odb:         $(INPUTS_DIR)/3_2_place_iop.sha256
+$(RESULTS_DIR)/3_3_place_gp.odb:          $(INPUTS_DIR)/3_3_place_gp.sha256
+$(RESULTS_DIR)/3_4_place_resized.odb:     $(INPUTS_DIR)/3_4_place_resized.sha256
+$(RESULTS_DIR)/3_5_place_dp.odb:          $(INPUTS_DIR)/3_5_place_dp.sha256
+$(RESULTS_DIR)/4_1_cts.odb:               $(INPUTS_DIR)/4_1_cts.sha256
+$(RESULTS_DIR)/5_1_grt.odb:               $(INPUTS_DIR)/5_1_grt.sha256
+$(RESULTS_DIR)/5_2_route.odb:             $(INPUTS_DIR)/5_2_route.sha256
+$(LOG_DIR)/6_report.log:                  $(INPUTS_DIR)/6_report.sha256
 
 # ----------------------------------------------------------------------------
 # Placed layout: DEF, own check and picture
