@@ -159,10 +159,10 @@ foreach {clock members} $groups share $shares {
     set keyed {}
     foreach item $ranks {
       lassign $item leaf rank inst
-      set members [dict get $sums $leaf]
+      set leaf_ranks [dict get $sums $leaf]
       set mean $rank
-      if { [llength $members] <= 64 } {
-        set mean [expr { [tcl::mathop::+ {*}$members] / double([llength $members]) }]
+      if { [llength $leaf_ranks] <= 64 } {
+        set mean [expr { [tcl::mathop::+ {*}$leaf_ranks] / double([llength $leaf_ranks]) }]
       }
       lappend keyed [list $mean $rank $inst]
     }
