@@ -223,16 +223,36 @@ cannot block the completions that free it. Each lane queue holds
 register in the cycle after a grant, and the head output is zero in every
 other cycle.
 
-5.5 Clear and clock gate
-------------------------
+5.5 Clear and clock gates
+-------------------------
 
 After a reset the slice writes zero to all 64 rows of its four macros, which
 takes 64 cycles, and then raises ``clear_done``. The slice has one clock gate
-at its root for the pipeline, FIFO storage, queues and counters. Its boundary
-registers (input registers, head outputs, enqueue pulses, credits and retire
-results) hang on the ungated clock. The gate is enabled by the reset, the
-clear, any input valid, any operation in the FIFOs or the pipeline, any queued
-word and any grant.
+at its root for the pipeline, FIFO storage, queues and counters. The gate is
+enabled by the reset, the clear, any input valid, any operation in the FIFOs
+or the pipeline, any queued word and any grant.
+
+The boundary registers stand behind 25 leaf gates of their own beside the
+root gate, never behind it. The gates and their enables are listed below.
+Every enable also includes the slice's reset.
+
+=============================== ======= ============================================
+Registers                       Gates   Enable
+=============================== ======= ============================================
+JOB input and its valid         2       input valid or registered valid
+Completion input and its valid  2       input valid or registered valid
+Credits                         1       a JOB in S2, a completion taken, a credit
+Lane enable, held flags         2       a change of the value
+Retire results                  2       an operation in S2, a result or reject held
+Head output, enqueue, head      16      a word written, queued or enqueued, or a
+loaded (each lane)                      head loaded in the last cycle
+=============================== ======= ============================================
+
+The grant comes too late in the cycle for a gate enable, so each head gate
+stays open while its lane queue holds a word and for one cycle after a
+grant. The head's D input still clears it outside a grant, so the head is
+zero in every cycle without a grant. Only the reset register,
+``clear_done`` and the S2 load flag stay on the ungated clock.
 
 6 Top
 =====
@@ -333,15 +353,33 @@ The core clock enters at the north end of the channel between slices 1 and
 and allows for the clock latency inside each slice. The targets through the
 hierarchy at the slow corner are an insertion delay of at most 595 ps
 (planned 450 ps) and a skew of at most 100 ps, SRAM clock pins included.
-Every port register, at both levels, hangs on an ungated leaf, because
-sign-off holds the registers on port paths within 5% of the period of their
-mean arrival.
 
-Each slice has one clock gate at its root. The top gates only storage behind
-port registers: the lane FIFO entries behind each output register and the
-second skid entries, by groups of four lanes. Gates are the kit's integrated
-clock gate behind ``jdu_clock_gate``, with the test enable tied to
-``scan_en``.
+Every register that holds state between transfers is clocked through a leaf
+clock gate, enabled by the condition that loads it and by its reset. Port
+data registers load on their valid or grant, storage words on their write,
+pipeline stages on their advance, free maps on an allocation or release,
+and counters on a change. The valid and data registers of a port share one
+gate, so that both stand on the same clock path. A hold multiplexer is
+removed only where the gate's enable is exactly the old load condition.
+Only valid, ready, grant and activity flip-flops, the reset registers, the
+synchronizers and the APB domain stay on ungated leaves (428 flip-flops at
+the top and 3 in each slice, out of 8,066 and 6,439).
+
+Gates stand beside their registers, one level deep, with at most 33
+flip-flops each (302 at the top, 26 in each slice with its root gate), so
+that the tree builder sees every gate at the same depth between the root and
+the leaves. A gate sees the clock edge before its flip-flops, by its own
+delay of about 34 ps and its leaf net, and needs 55 to 85 ps of enable setup
+at the slow corner. Enables therefore come from flip-flops, or from input
+ports through short logic. Gates are the kit's integrated clock gate behind
+``jdu_clock_gate``, with the test enable tied to ``scan_en``, so that shift
+mode clocks every register.
+
+The idle window is 1,000 core cycles with both clocks running, the resets
+released and no job, operation or completion in flight anywhere in the
+block, after the workload has drained. Its power must be at most 15% of the
+power at full load (the workload's load window), both for the standard
+cells at the typical corner.
 
 Four reset synchronizers serve the two domains: each domain's own reset, and
 each domain's view of the other's reset. The view of the core reset in
@@ -372,8 +410,13 @@ stage)
 Die                                         486.8 um by 146.1 um
 =========================================== ==========================
 
-The slice's outline is computed from its netlist so that cells, taps and
-macros fill 52% of its core. Its four macros stand in two columns of two at
+The slice's outline is an input of the flow, fixed at RTL freeze at
+98.604 um by 98.820 um (core 96.444 um by 96.660 um). The 52% holds at the
+floorplan, where the core holds the scan flip-flops, taps, ties and macros,
+and is checked there within one point. Placement, the clock tree and repair
+raise the figure, and the routed utilization is reported beside it. If a
+change moves the floorplan's figure more than one point, the slice outline
+may shrink back to 52% and the top's with it, but neither outline grows. Its four macros stand in two columns of two at
 the north end of its west and east edges, the west column mirrored so that
 both face the pipeline between them (way 0 west, way 1 east). The lane
 queues fill the south half beside the head outputs, and every signal pin is
