@@ -80,7 +80,7 @@ top     ``jdu_lane_xbar``     per-lane arbiters with slice mirrors, OR merge,  4
                               16 lane FIFOs
 top     ``jdu_regs``          APB registers and the crossing to the core       600
 slice   ``jdu_slice_in``      job FIFO (8 entries, replay pointer) and         2,000
-                              completion FIFO (6 entries), credits
+                              completion FIFO (5 entries), credits
 slice   ``jdu_flow_pipe``     stages S0 to S3, bypass, slots, lane choice,     4,500
                               table clear after reset
 slice   ``jdu_lane_queues``   16 queues of ``QUEUE_DEPTH`` words, head         15,000
@@ -163,9 +163,11 @@ The job FIFO has 8 entries. Stage S0 reads at a read pointer, and an entry is
 freed only when its operation commits in S2, when ``job_credit`` pulses. A
 JOB that cannot commit is replayed: the read pointer returns to the oldest
 entry not yet committed, and every younger JOB in S0 and S1 is cancelled. The
-completion FIFO has 6 entries and takes one operation per cycle.
-``cpl_credit`` pulses when S0 takes an entry. The top starts with 8 and 6
-credits.
+completion FIFO has 5 entries and takes one operation per cycle.
+``cpl_credit`` pulses when S0 takes an entry. The top starts with 8 and 5
+credits. S0 takes a completion in the cycle that it arrives, so the
+completion FIFO never holds an operation, and its depth only sets the top's
+credits to the credit loop of 5 cycles (finding V1 of the design review).
 
 5.3 Flow-state pipeline
 -----------------------

@@ -22,7 +22,7 @@ package jdu_pkg;
   // Queue entries per lane in each slice: the sizing parameter, 4 to 8
   localparam int QUEUE_DEPTH       = 8;
   localparam int JOB_FIFO_DEPTH    = 8;
-  localparam int CPL_FIFO_DEPTH    = 6;
+  localparam int CPL_FIFO_DEPTH    = 5;
   localparam int RESULT_FIFO_DEPTH = 4;
   localparam int LANE_FIFO_DEPTH   = 4;
 
