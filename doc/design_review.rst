@@ -100,3 +100,78 @@ through one slice and one lane, the 9-cycle latency, the slice outline at 52%,
 the pin counts per edge, the long one-cycle wires and the spine's track count.
 The IR-drop split and idle power against full load need runs and are covered
 by the first full pass.
+
+3 Findings from verification
+============================
+
+The finding below came from the mutant check of sign-off, which reported the
+slice's completion FIFO as never filling. It is numbered apart from the two
+reviews.
+
+===== ========================== ======== ==================================== ==========================
+Item  Failing case               Severity Fix                                  Covered by
+===== ========================== ======== ==================================== ==========================
+V1    R15 set the completion     minor    ``CPL_FIFO_DEPTH`` 5, the length of  assertion on the FIFO's
+      FIFO to 6 entries, above            the credit loop. The bench asserts   occupancy in every run of
+      the credit loop, when one           that the FIFO holds no operation.    an RTL build; ``peak``,
+      completion pipeline served                                               ``stopped_lane``
+      all four slices (R1). With
+      a pipeline for each slice
+      no completion waits in the
+      FIFO, and its depth only
+      sets the top's credits,
+      one more than the loop of
+      5 cycles needs.
+===== ========================== ======== ==================================== ==========================
+
+3.1 Occupancy of the completion FIFO
+------------------------------------
+
+S0 takes the head of the completion FIFO whenever there is one, and an
+operation in the slice's input register counts as the head in the cycle that
+it arrives. Nothing holds a completion back once the table clear has ended.
+A JOB is taken only when no completion is there, a replay cancels only JOBs,
+a NEXT always finds its queue entry because its job keeps the slot, and retire
+results are bounded at the top by the retire result credits. Before the clear
+has ended no completion arrives. The top holds every ``lane_cpl_ready`` low
+until all four slices have raised ``clear_done`` (and two cycles more), and a
+core reset reaches the completion pipelines one cycle before the slices. The
+FIFO therefore holds no operation in any cycle, and its occupancy bound is 0.
+Sign-off's coverage agrees: at both levels the one branch that no run takes
+is the FIFO's stored head (``cpl_stored``).
+
+The bench checks this bound at every rising edge, through the hierarchy, in
+each of the four slices. The check is built only on the RTL (define
+``JDU_RTL_PROBES``), because netlists and the flattened mutants keep no
+hierarchy under the design. All twelve runs pass with it in Verilator and in
+Poppy. With S0's completion take in slice 0 forced low for 30 cycles of the
+``workload`` run, in a copy of the bench, the check failed at the first edge
+after the stall began, with one operation held, and at every edge while
+operations waited (up to 2).
+
+3.2 Credit loop
+---------------
+
+The depth also sets the completion pipeline's credits, and a credit must
+come back before the pipeline can send again. The loop from a send in cycle
+t is listed below.
+
+====== ====================================================================
+Edge   Register loaded
+====== ====================================================================
+t+1    ``cpl_valid`` of the completion pipeline, credit count less one
+t+2    the slice's input register, taken by S0 in that cycle
+t+3    ``cpl_credit`` of the slice
+t+4    the credit return register of the pipeline
+t+5    credit count plus one, spent again in cycle t+5
+====== ====================================================================
+
+Five sends are therefore in flight at one per cycle, so 5 credits sustain one
+completion per cycle into each slice, and 4 give at most four in five cycles.
+A copy of the bench counted the cycles in which a pipeline held an operation
+with no credit. Depth 4 gave 31 in ``errors`` and 264 to 288 for each
+pipeline in ``stopped_lane``, and depth 5 gave none in ``peak``, ``errors``
+and ``stopped_lane``. Depth 5 also gave the same cycle counts as depth 6 in
+``peak``, ``rate``, ``random`` (seed 1) and ``stopped_lane``. The storage
+stays, so that the credits still cover every operation that the top can send.
+The new depth saves one 53-bit entry in each slice.

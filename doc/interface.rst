@@ -49,10 +49,12 @@ apb_pslverr          out    1       APB error
 
 A transfer takes place on a rising edge of its clock at which valid and ready
 are both high. Valid must not fall, and the word must not change, until the
-transfer. Valid, word and ready outputs come straight from registers, gated
-only by the reset. ``lane_issue_ready`` and ``host_cpl_ready`` drive only the
-load enable of the output register and the pop of the queue behind it, so a
-lane or the host can take one word in every cycle. ``ingress_ready`` and
+transfer. Every valid, ready and data input is sampled only at the rising
+edge of its clock, and may take any value between edges. Valid, word and
+ready outputs come straight from registers, gated only by the reset.
+``lane_issue_ready`` and ``host_cpl_ready`` drive only the load enable of the
+output register and the pop of the queue behind it, so a lane or the host can
+take one word in every cycle. ``ingress_ready`` and
 ``lane_cpl_ready`` come from two-entry skid buffers, so these inputs take one
 transfer in every cycle.
 
@@ -135,12 +137,13 @@ slice of a flow is ``fold[1:0]`` and its set is ``fold[8:2]``.
 
 The dispatcher accepts jobs in order. A job is given a free handle from the
 128 handles of its slice (handle bits 8:7 equal the slice), and its chain is
-stored under that handle. Which free handle is taken is free. A handle stays
-in use until the slice has accepted the job's retire (section 3.4). A job waits in the ingress, and holds back every later job,
-while its slice has no free handle or no space for a job, or while an earlier
-job of that slice is blocked (section 3.3). ``ingress_ready`` is low while the
-dispatcher is disabled (``CTRL.enable`` = 0), during a core reset and until the
-flow-state table has been cleared after it.
+stored under that handle. Which free handle is taken is free, except after a
+core reset (section 5). A handle stays in use until the slice has accepted the
+job's retire (section 3.4). A job waits in the ingress, and holds back every
+later job, while its slice has no free handle or no space for a job, or while
+an earlier job of that slice is blocked (section 3.3). ``ingress_ready`` is
+low while the dispatcher is disabled (``CTRL.enable`` = 0), during a core
+reset and until the flow-state table has been cleared after it.
 
 3.3 Flow state and lane binding
 -------------------------------
@@ -159,12 +162,13 @@ and the bound lane. A job of flow F is handled as follows.
 4. Stage 0 is queued for the entry's lane.
 
 A lane is bound only among lanes whose bit in ``LANE_ENABLE`` is 1 and that
-have a free slot in the slice. The choice among them is free. The slice holds
-a slot on the lane for each job from its stage 0 until its last stage leaves
-the slice's queue, or until the job retires early on an error status. A slice
-holds at most ``QUEUE_DEPTH`` (8) slots for each lane. Clearing a lane's enable
-bit only stops new bindings to it: flows with jobs in flight finish on their
-lane. ``LANE_BUSY`` shows which lanes still have work.
+have a free slot in the slice. The choice among them is free, except after a
+core reset (section 5). The slice holds a slot on the lane for each job from
+its stage 0 until its last stage leaves the slice's queue, or until the job
+retires early on an error status. A slice holds at most ``QUEUE_DEPTH`` (8)
+slots for each lane. Clearing a lane's enable bit only stops new bindings to
+it: flows with jobs in flight finish on their lane. ``LANE_BUSY`` shows which
+lanes still have work.
 
 A job is blocked, and waits with every later job of its slice, while both ways
 of its set hold other flows with jobs in flight, while its flow's lane has no
@@ -277,6 +281,16 @@ and ``host_cpl_valid`` are low, so no transfer takes place. The APB
 registers keep their values, and the core takes up ``CTRL`` and
 ``LANE_ENABLE`` again after the reset, before the clear ends. The engine lanes
 must be reset with the core domain (integration notes).
+
+After a core reset each slice gives out its handles in ascending order from
+the lowest of its range (``128s`` in slice s), for as long as none of them has
+been freed. Each slice binds lanes from a pointer of its own, which is at
+lane 0 after the reset. The pointer moves to the next lane above it that is
+enabled and has a free slot, or else to the lowest such lane, in every cycle
+in which the slice's pipeline holds an operation. The first job that a slice
+takes after the reset, with no other operation in the slice, is therefore
+bound to the lane two such steps on from lane 0. That is lane 2 when every
+lane is enabled, and lane 5 when ``LANE_ENABLE`` is 0x0000_F0F0.
 
 An APB reset alone returns ``CTRL`` and ``LANE_ENABLE`` to their reset values,
 which the core then takes up. Core work goes on. ``apb_pready`` is low during

@@ -83,6 +83,66 @@ module jdu_tb;
   logic          apb_pslverr;
   logic [11:0]   scan_out;
 
+  // --------------------------------------------------------------------------
+  // Input pins
+  // --------------------------------------------------------------------------
+  // From a quarter to three quarters of each period, every valid, ready and
+  // data input of a clock carries the inverse of the value that the bench
+  // drives, so a register that takes it at any other time than the rising
+  // edge takes a wrong word. The bench and the model read the driven values.
+  // +clean_inputs drives the pins straight.
+  bit    clean_inputs;
+  bit    junk_paused;
+  logic  core_junk = 1'b0;
+  logic  apb_junk  = 1'b0;
+
+  initial begin
+    clean_inputs = $test$plusargs("clean_inputs");
+    junk_paused  = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!clean_inputs && !junk_paused) begin
+      #(core_period / 4.0);
+      core_junk = 1'b1;
+      #(core_period / 2.0);
+      core_junk = 1'b0;
+    end
+  end
+
+  always @(posedge apb_pclk) begin
+    if (!clean_inputs) begin
+      #(APB_PERIOD / 4.0);
+      apb_junk = 1'b1;
+      #(APB_PERIOD / 2.0);
+      apb_junk = 1'b0;
+    end
+  end
+
+  logic          pin_ingress_valid;
+  logic [95:0]   pin_ingress_job;
+  logic [15:0]   pin_lane_issue_ready;
+  logic [15:0]   pin_lane_cpl_valid;
+  logic [511:0]  pin_lane_cpl_word;
+  logic          pin_host_cpl_ready;
+  logic          pin_apb_psel;
+  logic          pin_apb_penable;
+  logic          pin_apb_pwrite;
+  logic [11:0]   pin_apb_paddr;
+  logic [31:0]   pin_apb_pwdata;
+
+  assign pin_ingress_valid    = ingress_valid    ^ core_junk;
+  assign pin_ingress_job      = ingress_job      ^ {96{core_junk}};
+  assign pin_lane_issue_ready = lane_issue_ready ^ {16{core_junk}};
+  assign pin_lane_cpl_valid   = lane_cpl_valid   ^ {16{core_junk}};
+  assign pin_lane_cpl_word    = lane_cpl_word    ^ {512{core_junk}};
+  assign pin_host_cpl_ready   = host_cpl_ready   ^ core_junk;
+  assign pin_apb_psel         = apb_psel         ^ apb_junk;
+  assign pin_apb_penable      = apb_penable      ^ apb_junk;
+  assign pin_apb_pwrite       = apb_pwrite       ^ apb_junk;
+  assign pin_apb_paddr        = apb_paddr        ^ {12{apb_junk}};
+  assign pin_apb_pwdata       = apb_pwdata       ^ {32{apb_junk}};
+
   jdu_top dut (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
@@ -91,23 +151,23 @@ module jdu_tb;
     .scan_en          (1'b0),
     .scan_in          (12'h000),
     .scan_out         (scan_out),
-    .ingress_valid    (ingress_valid),
+    .ingress_valid    (pin_ingress_valid),
     .ingress_ready    (ingress_ready),
-    .ingress_job      (ingress_job),
+    .ingress_job      (pin_ingress_job),
     .lane_issue_valid (lane_issue_valid),
-    .lane_issue_ready (lane_issue_ready),
+    .lane_issue_ready (pin_lane_issue_ready),
     .lane_issue_word  (lane_issue_word),
-    .lane_cpl_valid   (lane_cpl_valid),
+    .lane_cpl_valid   (pin_lane_cpl_valid),
     .lane_cpl_ready   (lane_cpl_ready),
-    .lane_cpl_word    (lane_cpl_word),
+    .lane_cpl_word    (pin_lane_cpl_word),
     .host_cpl_valid   (host_cpl_valid),
-    .host_cpl_ready   (host_cpl_ready),
+    .host_cpl_ready   (pin_host_cpl_ready),
     .host_cpl_word    (host_cpl_word),
-    .apb_psel         (apb_psel),
-    .apb_penable      (apb_penable),
-    .apb_pwrite       (apb_pwrite),
-    .apb_paddr        (apb_paddr),
-    .apb_pwdata       (apb_pwdata),
+    .apb_psel         (pin_apb_psel),
+    .apb_penable      (pin_apb_penable),
+    .apb_pwrite       (pin_apb_pwrite),
+    .apb_paddr        (pin_apb_paddr),
+    .apb_pwdata       (pin_apb_pwdata),
     .apb_prdata       (apb_prdata),
     .apb_pready       (apb_pready),
     .apb_pslverr      (apb_pslverr)
@@ -190,6 +250,43 @@ module jdu_tb;
     .host_cpl_word    (host_cpl_word),
     .apb_pready       (apb_pready)
   );
+
+`ifdef JDU_RTL_PROBES
+  // --------------------------------------------------------------------------
+  // Completion FIFO bound
+  // --------------------------------------------------------------------------
+  // Netlists and the flattened mutants of sign-off keep no hierarchy under
+  // dut, so these probes are built on the RTL only, with the define
+  // JDU_RTL_PROBES.
+  //
+  // No completion ever waits in the FIFO. S0 takes one in every cycle after
+  // the table clear, ahead of any JOB, and the top sends none before all
+  // four clears have ended.
+  localparam int CPL_FILL_BOUND = 0;
+
+  int  cpl_fill[SLICES];
+  bit  reset_seen   = 1'b0;
+  bit  probes_armed = 1'b0;
+
+  assign cpl_fill[0] = int'(dut.u_slice0.u_in.cpl_fill);
+  assign cpl_fill[1] = int'(dut.u_slice1.u_in.cpl_fill);
+  assign cpl_fill[2] = int'(dut.u_slice2.u_in.cpl_fill);
+  assign cpl_fill[3] = int'(dut.u_slice3.u_in.cpl_fill);
+
+  always @(posedge core_clk)
+    if (core_rst_n === 1'b0)
+      reset_seen <= 1'b1;
+    else if (reset_seen && ingress_ready === 1'b1)
+      probes_armed <= 1'b1;
+
+  always @(posedge core_clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      a_cpl_fill_bound: assert (!probes_armed || cpl_fill[s] <= CPL_FILL_BOUND)
+        else fail($sformatf("slice %0d completion FIFO holds %0d operations, bound %0d",
+                            s, cpl_fill[s], CPL_FILL_BOUND));
+    end
+  end
+`endif
 
   // --------------------------------------------------------------------------
   // Random numbers of the bench
@@ -543,6 +640,36 @@ module jdu_tb;
       fail($sformatf("ingress_ready still low %0d cycles after the core reset", limit));
   endtask
 
+  // The lane pointer of a slice starts at lane 0 and steps once in each of
+  // a job's two cycles in the slice before it binds.
+  function automatic int first_lane(input logic [15:0] mask);
+    int lane;
+    lane = 0;
+    repeat (2) begin
+      for (int step = 1; step <= LANES; step++) begin
+        if (mask[(lane + step) % LANES]) begin
+          lane = (lane + step) % LANES;
+          break;
+        end
+      end
+    end
+    return lane;
+  endfunction
+
+  // First job of a slice after a core reset, with nothing else in the slice
+  task automatic check_first_job(input logic [14:0] op, input int slice,
+                                 input logic [15:0] mask);
+    int jn;
+    jn = job_of(op);
+    if (jn < 0 || !u_model.jobs[jn].issued)
+      fail($sformatf("first job of slice %0d after the reset was not issued", slice));
+    else if (u_model.jobs[jn].lane != first_lane(mask) ||
+             u_model.jobs[jn].handle != {2'(slice), 7'd0})
+      fail($sformatf("first job of slice %0d after the reset: lane %0d handle %h, expected lane %0d handle %h",
+                     slice, u_model.jobs[jn].lane, u_model.jobs[jn].handle, first_lane(mask),
+                     {2'(slice), 7'd0}));
+  endtask
+
   task automatic check_counters();
     reg_check(REG_JOBS,    u_model.accepted, 32'hFFFF_FFFF);
     reg_check(REG_RETIRES, u_model.retired,  32'hFFFF_FFFF);
@@ -642,11 +769,14 @@ module jdu_tb;
   // --------------------------------------------------------------------------
   task automatic run_latency();
     logic [31:0] flow;
+    logic [14:0] op;
     steady_settings(1);
     for (int i = 0; i < 24; i++) begin
       flow = flow_of(i % SLICES, (i * 37) % SETS, i % 12);
-      void'(push_job(flow, 1 + i % 3, 1'b0));
+      op   = push_job(flow, 1 + i % 3, 1'b0);
       wait_idle(400);
+      if (i < SLICES)
+        check_first_job(op, i, 16'hFFFF);
     end
     $display("stage 0 offered %0d cycles after the ingress transfer at most",
              u_model.latency_max - 1);
@@ -769,7 +899,11 @@ module jdu_tb;
     host_permille    = 900;
     ingress_permille = 850;
     make_pool(12);
-    load_start = $realtime;
+
+    // The pins stay clean over the power windows, so that the activity read
+    // from them is the design's own.
+    junk_paused = 1'b1;
+    load_start  = $realtime;
     push_random(2600);
     for (int i = 0; i < 6; i++) begin
       wait_cycles(400);
@@ -782,7 +916,8 @@ module jdu_tb;
     wait_cycles(20);
     idle_start = $realtime;
     wait_cycles(1000);
-    idle_end = $realtime;
+    idle_end    = $realtime;
+    junk_paused = 1'b0;
     check_counters();
     $display("FIGURE load_start_ns %0d", longint'(load_start));
     $display("FIGURE load_end_ns %0d", longint'(load_end));
@@ -797,8 +932,10 @@ module jdu_tb;
     logic [31:0] data;
     logic        error;
     logic        aborted;
+    logic [14:0] ops[$];
     int          taken_before;
     int          waited;
+    int          jn;
     steady_settings(1);
     lanes_random(700, 1000, 5);
     host_permille = 900;
@@ -859,14 +996,30 @@ module jdu_tb;
     reg_check(REG_DROPS, 32'h0, 32'hFFFF_FFFF);
     reg_check(REG_ERROR, 32'h0, 32'h0000_00F3);
 
-    // reset while idle, and a job at once after it
+    // Reset while idle, and a job at once after it. With every completion
+    // held, the jobs of the slice behind it take the next handles in order.
     core_reset_assert();
     wait_cycles(12);
-    void'(push_job(flow_of(1, 9, 77), 2, 1'b0));
+    lane_hold <= 16'hFFFF;
+    ops.delete();
+    ops.push_back(push_job(flow_of(1, 9, 77), 2, 1'b0));
     core_reset_release();
     wait_ready_after_reset(CLEAR_CYCLES + 40);
-    wait_idle(400);
-    reg_check(REG_JOBS, 32'h1, 32'hFFFF_FFFF);
+    wait_issued(ops[0], 40);
+    check_first_job(ops[0], 1, 16'hF0F0);
+    for (int i = 1; i < 20; i++)
+      ops.push_back(push_job(flow_of(1, 9 + i, 77), 1, 1'b0));
+    foreach (ops[i])
+      wait_issued(ops[i], 200);
+    foreach (ops[i]) begin
+      jn = job_of(ops[i]);
+      if (jn >= 0 && u_model.jobs[jn].handle != {2'd1, 7'(i)})
+        fail($sformatf("job %0d of slice 1 after the reset took handle %h, expected %h",
+                       i, u_model.jobs[jn].handle, {2'd1, 7'(i)}));
+    end
+    lane_hold <= '0;
+    wait_idle(1000);
+    reg_check(REG_JOBS, 32'd20, 32'hFFFF_FFFF);
     set_lanes(16'hFFFF);
     push_random(200);
     wait_idle(4000);
