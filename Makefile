@@ -80,6 +80,14 @@ sources: jdu_top-gds
 	python3 scripts/bump_sources.py $(BUILD)/jdu_top/results/asap7/jdu_top/base/6_final.def \
 	  signoff/jdu_top.sources.toml
 
+# Whole sign-off of both levels and the project's own checks, from the SRAM
+# set through both layouts and their views. The slice goes first, because
+# the top's run reads its report.
+signoff: views
+	signoff run signoff/jdu_slice.toml --record -j $(THREADS)
+	signoff run signoff/jdu_top.toml --record -j $(THREADS)
+	$(MAKE) checks CHECKS_STAGE=final
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------

@@ -2,9 +2,8 @@
 # write_mode_sdc.tcl  Stand-alone SDC of one mode from the timed level
 # ============================================================================
 
-# The slow and fast corners are loaded together, as in the layout flow, so
-# that the port budgets refer to the register nearest the mean clock
-# arrival at both corners.
+# One corner alone, as sign-off times it, so that the port budgets refer to
+# the register nearest the mean clock arrival at that corner.
 set corners $::env(TIMING_CORNERS)
 define_corners {*}$corners
 foreach corner $corners {

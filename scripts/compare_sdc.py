@@ -2,11 +2,12 @@
 # ============================================================================
 # compare_sdc.py  Slack from the project SDC against the written SDC
 # ============================================================================
-"""usage: compare_sdc.py [--jobs N] [--limit PS] REPORT MODE=PROJECT_SDC:WRITTEN_SDC...
+"""usage: compare_sdc.py [--jobs N] [--limit PS] REPORT MODE.CORNER=PROJECT_SDC:WRITTEN_SDC...
 
 Runs scripts/mode_slack.tcl from the repository root with the timing tool
-named by VIEWS_TOOL. VIEW_ODB, TIMING_CORNERS, the libraries and the
-parasitics of each corner come from the environment, as for the tool.
+named by VIEWS_TOOL, one session for each SDC with its corner alone, as
+sign-off times it. VIEW_ODB, the libraries and the parasitics of each corner
+come from the environment, as for the tool.
 """
 
 import argparse
@@ -48,54 +49,42 @@ def main():
 
     tool = os.environ["VIEWS_TOOL"]
     threads = int(os.environ.get("VIEWS_THREADS", "1"))
-    corners = os.environ["TIMING_CORNERS"].split()
     logs = os.path.join(os.path.dirname(os.path.abspath(options.report)), "logs", "sdc_check")
     os.makedirs(os.path.dirname(logs), exist_ok=True)
 
-    # Sessions: each mode and SDC once with every corner loaded, as the
-    # written SDC was made, and once for each corner alone, as sign-off
-    # times it. Alone, the project SDC refers its budgets to the register
-    # nearest the mean clock arrival at that corner, which can differ from
-    # the one that the written SDC holds. Those rows are shown and not
-    # judged.
     sessions = []
     for entry in options.modes:
-        mode, files = entry.split("=", 1)
+        name, files = entry.split("=", 1)
+        mode, corner = name.rsplit(".", 1)
         project, written = files.split(":", 1)
         for source, sdc in (("project", project), ("written", written)):
-            sessions.append((mode, source, "joint", tuple(corners), sdc))
-            for corner in corners:
-                sessions.append((mode, source, "alone", (corner,), sdc))
+            sessions.append((mode, corner, source, sdc))
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
         futures = {}
-        for mode, source, kind, loaded, sdc in sessions:
-            log = f"{logs}.{mode}.{source}.{kind}.{'_'.join(loaded)}.log"
-            futures[pool.submit(run_session, tool, threads, loaded, sdc, log)] = (mode, source, kind)
+        for mode, corner, source, sdc in sessions:
+            log = f"{logs}.{mode}.{corner}.{source}.log"
+            futures[pool.submit(run_session, tool, threads, (corner,), sdc, log)] = (mode, corner, source)
         for future in concurrent.futures.as_completed(futures):
-            mode, source, kind = futures[future]
-            for (corner, check), slack in future.result().items():
-                results[(mode, kind, corner, check, source)] = slack
+            mode, corner, source = futures[future]
+            for (found_corner, check), slack in future.result().items():
+                results[(mode, found_corner, check, source)] = slack
 
-    header = f"{'mode':<6} {'session':<8} {'corner':<6} {'check':<6} {'project ps':>11} {'written ps':>11} {'diff ps':>8}"
+    header = f"{'mode':<6} {'corner':<6} {'check':<6} {'project ps':>11} {'written ps':>11} {'diff ps':>8}"
     lines = [header, "-" * len(header)]
     failed = []
     for entry in options.modes:
-        mode = entry.split("=", 1)[0]
-        for kind in ("joint", "alone"):
-            for corner in corners:
-                for check in ("setup", "hold"):
-                    project = results[(mode, kind, corner, check, "project")]
-                    written = results[(mode, kind, corner, check, "written")]
-                    difference = written - project
-                    lines.append(f"{mode:<6} {kind:<8} {corner:<6} {check:<6} "
-                                 f"{project:>11.3f} {written:>11.3f} {difference:>8.3f}"
-                                 f"{'' if kind == 'joint' else '  shown'}")
-                    if kind == "joint" and abs(difference) > options.limit:
-                        failed.append(f"{mode} {kind} {corner} {check}")
+        mode, corner = entry.split("=", 1)[0].rsplit(".", 1)
+        for check in ("setup", "hold"):
+            project = results[(mode, corner, check, "project")]
+            written = results[(mode, corner, check, "written")]
+            difference = written - project
+            lines.append(f"{mode:<6} {corner:<6} {check:<6} {project:>11.3f} {written:>11.3f} {difference:>8.3f}")
+            if abs(difference) > options.limit:
+                failed.append(f"{mode} {corner} {check}")
     verdict = (f"FAIL written SDC differs by more than {options.limit} ps: {', '.join(failed)}"
-               if failed else f"PASS written SDC within {options.limit} ps of the project SDC, all corners loaded")
+               if failed else f"PASS written SDC within {options.limit} ps of the project SDC at each corner")
     lines.append(verdict)
 
     with open(options.report, "w") as target:

@@ -73,13 +73,29 @@ VIEWS_HEADER   := python3 $(VIEWS_HOME)/view_header.py
 VIEWS_RULE     := 'make views'
 VIEWS_SDC_HELP := ^[[:space:]]*source[[:space:]]|at_mean_arrival|mean_clock_arrival|/opt/signoff
 
+# $(call views_mode_sdc,LEVEL,MODE,CORNER)
+define views_mode_sdc
+$(VIEWS_OUT)/$(1)/$(1).$(2).$(3).sdc: $(call views_results,$(1))/6_final.odb $(VIEWS_ROOT)/constraints/$(1).$(2).sdc \
+                                    $(VIEWS_ROOT)/constraints/$(1).sdc $(call views_spef,$(1),$(3)) \
+                                    $(call views_slice_lib,$(1),$(3)) \
+                                    $(VIEWS_ROOT)/flow/write_mode_sdc.tcl $(VIEWS_HOME)/view_header.py
+	mkdir -p $(VIEWS_OUT)/$(1)/logs
+	$(call views_timing_env,$(1)) TIMING_CORNERS=$(3) \
+	  MODE_SDC=constraints/$(1).$(2).sdc SDC_OUT=$$@.tmp \
+	  $$(call views_run,$(VIEWS_ROOT)/flow/write_mode_sdc.tcl,$$(@D)/logs/sdc_$(2)_$(3).log)
+	! grep -nE '$(VIEWS_SDC_HELP)' $$@.tmp
+	$(VIEWS_HEADER) $$@.tmp $(VIEWS_RULE)
+	mv $$@.tmp $$@
+endef
+
 # ----------------------------------------------------------------------------
 # Views of one level
 # ----------------------------------------------------------------------------
 define views_level
 VIEWS_SMALL_$(1) := $(VIEWS_OUT)/$(1)/$(1).lef \
                     $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(1)/$(1)_$(corner).lib) \
-                    $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/$(1)/$(1).$(mode).sdc)
+                    $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS), \
+                      $(VIEWS_OUT)/$(1)/$(1).$(mode).$(corner).sdc))
 VIEWS_LARGE_$(1) := $(VIEWS_OUT)/$(1)/$(1).gds \
                     $(VIEWS_OUT)/$(1)/$(1).v $(VIEWS_OUT)/$(1)/$(1).pg.v \
                     $(foreach rc,$(VIEWS_RC_CORNERS),$(VIEWS_OUT)/$(1)/$(1)_$(rc).spef)
@@ -119,28 +135,21 @@ $(VIEWS_OUT)/$(1)/$(1)_%.spef: $(call views_results,$(1))/6_final.odb $(VIEWS_RO
 	VIEW_ODB=$$< RC_CORNER=$$* RC_MODEL_INDEX=$$(VIEWS_RC_MODEL_$$*) RCX_RULES=$(VIEWS_RCX_RULES) SPEF_FILE=$$@ \
 	  $$(call views_run,$(VIEWS_ROOT)/flow/write_spef.tcl,$$(@D)/logs/spef_$$*.log)
 
-# A mode's constraints with every port budget written out. The result must
-# not lean on the sign-off tool's installation, which integration lacks.
-$(VIEWS_OUT)/$(1)/$(1).%.sdc: $(call views_results,$(1))/6_final.odb $(VIEWS_ROOT)/constraints/$(1).%.sdc \
-                              $(VIEWS_ROOT)/constraints/$(1).sdc \
-                              $(foreach corner,$(VIEWS_TIMING_CORNERS),$(call views_spef,$(1),$(corner)) \
-                                $(call views_slice_lib,$(1),$(corner))) \
-                              $(VIEWS_ROOT)/flow/write_mode_sdc.tcl $(VIEWS_HOME)/view_header.py
-	mkdir -p $(VIEWS_OUT)/$(1)/logs
-	$(call views_timing_env,$(1)) TIMING_CORNERS="$(VIEWS_TIMING_CORNERS)" \
-	  MODE_SDC=constraints/$(1).$$*.sdc SDC_OUT=$$@.tmp \
-	  $$(call views_run,$(VIEWS_ROOT)/flow/write_mode_sdc.tcl,$$(@D)/logs/sdc_$$*.log)
-	! grep -nE '$(VIEWS_SDC_HELP)' $$@.tmp
-	$(VIEWS_HEADER) $$@.tmp $(VIEWS_RULE)
-	mv $$@.tmp $$@
+# A mode's constraints at one corner with every port budget written out,
+# from a session of that corner alone as sign-off times it. The budgets
+# refer to the register nearest the mean clock arrival, which is not the
+# same register at every corner. The result must not lean on the sign-off
+# tool's installation, which integration lacks.
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS),$(eval $(call views_mode_sdc,$(1),$(mode),$(corner)))))
 
-# Both SDCs time alike, within half a picosecond
-$(VIEWS_OUT)/$(1)/sdc_check.rpt: $(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/$(1)/$(1).$(mode).sdc) \
+# Each written SDC times alike with the project's, within half a picosecond
+$(VIEWS_OUT)/$(1)/sdc_check.rpt: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS), \
+                                   $(VIEWS_OUT)/$(1)/$(1).$(mode).$(corner).sdc)) \
                                  $(VIEWS_HOME)/compare_sdc.py $(VIEWS_HOME)/mode_slack.tcl
-	$(call views_timing_env,$(1)) TIMING_CORNERS="$(VIEWS_TIMING_CORNERS)" \
-	  VIEWS_TOOL=$(VIEWS_TOOL) VIEWS_THREADS=$(VIEWS_THREADS) \
+	$(call views_timing_env,$(1)) VIEWS_TOOL=$(VIEWS_TOOL) VIEWS_THREADS=$(VIEWS_THREADS) \
 	  python3 $(VIEWS_HOME)/compare_sdc.py --jobs $(VIEWS_JOBS) $$@.tmp \
-	  $(foreach mode,$(VIEWS_MODES),$(mode)=constraints/$(1).$(mode).sdc:$(VIEWS_OUT)/$(1)/$(1).$(mode).sdc)
+	  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS), \
+	    $(mode).$(corner)=constraints/$(1).$(mode).sdc:$(VIEWS_OUT)/$(1)/$(1).$(mode).$(corner).sdc))
 	mv $$@.tmp $$@
 endef
 
