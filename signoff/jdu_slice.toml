@@ -57,3 +57,16 @@ to_ns    = "load_end_ns"
 what   = "constant_output"
 names  = ["retire_result[26]", "retire_result[27]"]
 reason = "bits 27:26 of the host completion word, which the word format holds at zero"
+
+# Hand-off views, committed by 'make views-commit'
+[[rebuilt]]
+committed = "views/jdu_slice/*.lef"
+built     = "build/views/jdu_slice/*.lef"
+
+[[rebuilt]]
+committed = "views/jdu_slice/*.lib"
+built     = "build/views/jdu_slice/*.lib"
+
+[[rebuilt]]
+committed = "views/jdu_slice/*.sdc"
+built     = "build/views/jdu_slice/*.sdc"
