@@ -6,15 +6,15 @@ jdu_slice,bench_load_end_ns,4012
 jdu_slice,bench_load_start_ns,246
 jdu_slice,bench_peak_issues_per_kcycle,2000
 jdu_slice,bench_slice_ops_per_kcycle,1000
-jdu_slice,cell_area_um2,4213.63
+jdu_slice,cell_area_um2,4131.8
 jdu_slice,core_area_um2,9322.28
 jdu_slice,die_area_um2,9744.05
 jdu_slice,excepted_endpoints,0
 jdu_slice,exceptions,2
-jdu_slice,hold_slack_ns,0.011518
+jdu_slice,hold_slack_ns,0.008476
 jdu_slice,period_ns,1.111
-jdu_slice,power_mw,35.6051
-jdu_slice,setup_slack_ns,0.028279
-jdu_slice,synth_cells,22322
-jdu_slice,timed_endpoints,27392
-jdu_slice,wire_length_um,146626
+jdu_slice,power_mw,34.266
+jdu_slice,setup_slack_ns,0.026838
+jdu_slice,synth_cells,22303
+jdu_slice,timed_endpoints,27298
+jdu_slice,wire_length_um,149035
