@@ -105,6 +105,7 @@ else
 # change of the design's settings, libraries or views restarts from the
 # netlist.
 REPAIR_MODES_TCL := $(abspath $(dir $(LAYOUT_MK))../flow/repair_modes.tcl)
+SLICE_CLOCK_TCL  := $(abspath $(dir $(LAYOUT_MK))../flow/slice_clock.tcl)
 INPUTS_DIR       := $(OBJECTS_DIR)/inputs
 
 .PHONY: layout-inputs
@@ -130,7 +131,7 @@ $(eval $(call stage_inputs,3_2_place_iop,$(PRE_IO_PLACEMENT_TCL) $(POST_IO_PLACE
 $(eval $(call stage_inputs,3_3_place_gp,$(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)))
 $(eval $(call stage_inputs,3_4_place_resized,$(PRE_RESIZE_TCL) $(POST_RESIZE_TCL)))
 $(eval $(call stage_inputs,3_5_place_dp,$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)))
-$(eval $(call stage_inputs,4_1_cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(LEVEL_SDC) $(REPAIR_MODES_TCL)))
+$(eval $(call stage_inputs,4_1_cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(LEVEL_SDC) $(REPAIR_MODES_TCL) $(SLICE_CLOCK_TCL)))
 $(eval $(call stage_inputs,5_1_grt,$(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(GRT_SETTINGS_TCL) $(REPAIR_MODES_TCL)))
 $(eval $(call stage_inputs,5_2_route,$(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(REPAIR_MODES_TCL)))
 $(eval $(call stage_inputs,6_report,$(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL)))

@@ -7,3 +7,8 @@
 # repair_design added 34,256 buffers and the spine overflowed. With them
 # off it added 539, for slew alone. The setting stays in the database.
 set_signoff_parts -noise_cures 0
+
+# The repair on global routes stopped with ends that miss by a few tens of
+# ps and room left over (more than three times the cells' area free), so it
+# closes every end within reach and may spend more area for a period.
+set_opt_config -close_reachable 1 -area_per_period 20
