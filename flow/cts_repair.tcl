@@ -130,67 +130,6 @@ global_connect
 utl::report "CTS repair: SRAM clock buffers [join $joined {, }]"
 
 # ----------------------------------------------------------------------------
-# Slice clock pins against the top's registers
-# ----------------------------------------------------------------------------
-# The tree builder balances the slices' pins, with their views' insertion
-# delay, against the top's clock gates rather than the flip-flops behind
-# them, so the slices' registers come a gate and its leaf net early. Each
-# slice pin gets buffers in front of it until its registers' mean arrival
-# meets the top's.
-if { [info exists ::env(SLICE_MASTER)] } {
-  set ::ps [expr { 1e12 * [sta::time_ui_sta 1] }]
-  proc clock_arrival { pin } {
-    expr { $::ps * ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0 }
-  }
-
-  # Mean of the view's earliest and latest register, at the sharpest edge
-  set view [lsearch -inline $::env(SLOW_LIB_FILES) *$::env(SLICE_MASTER)_slow.lib]
-  set text [read [set channel [open $view]]]
-  close $channel
-  set internal {}
-  foreach kind {min max} {
-    set pattern [string map [list KIND $kind] \
-      {timing_type : KIND_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)}]
-    if { ![regexp $pattern $text -> value] } {
-      utl::error FLW 912 "CTS repair: no $kind clock tree path in $view"
-    }
-    lappend internal $value
-  }
-  set internal [expr { [tcl::mathop::+ {*}$internal] / 2.0 }]
-
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
-    if { [string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]] } {
-      lappend arrivals [clock_arrival $pin]
-    }
-  }
-  set target [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] != $::env(SLICE_MASTER) } {
-      continue
-    }
-    set pin_name "[$inst getName]/core_clk"
-    set added 0
-    while { $added < 10 } {
-      set late [expr { [clock_arrival [get_pins $pin_name]] + $internal }]
-      if { $target - $late < 10.0 } {
-        break
-      }
-      lassign [[$inst findITerm core_clk] getAvgXY] found x y
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin_name] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr { $y + 1000 }]]] \
-        -buffer_name clkbuf_slice -net_name clknet_slice
-      estimate_parasitics -placement
-      incr added
-    }
-    utl::report [format "CTS repair: %s with %d buffers, registers at %.1f ps against %.1f ps" \
-      [$inst getName] $added [expr { [clock_arrival [get_pins $pin_name]] + $internal }] $target]
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Port budgets against the tree
 # ----------------------------------------------------------------------------
 # The constraints take the mean register arrival as the reference of every
@@ -198,6 +137,17 @@ if { [info exists ::env(SLICE_MASTER)] } {
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Slice clock pins against the top's registers
+# ----------------------------------------------------------------------------
+# The tree builder balances the slices' pins, with their views' insertion
+# delay, against the top's clock gates rather than the flip-flops behind
+# them, so the slices' registers come a gate and its leaf net early.
+if { [info exists ::env(SLICE_MASTER)] } {
+  source [file join [file dirname [info script]] slice_clock.tcl]
+  balance_slice_clocks -placement
+}
 
 # ----------------------------------------------------------------------------
 # Setup and hold repair at both corners
