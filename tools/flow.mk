@@ -68,10 +68,12 @@ jdu_slice-route: jdu_slice-cts
 	$(call layout_make,jdu_slice) grt grt_figures route route_figures
 
 # The flow's GDS rule reads a phony target, so it would stream again at
-# every call. The GDS is made once for each final DEF.
+# every call. The GDS is made once for each final DEF, with fixed dates so
+# that two streams of one layout are equal.
 layout_gds = $(call layout_make,$(1)) $(call layout_results,$(1))/6_final.def final_figures && \
   { test $(call layout_results,$(1))/6_final.gds -nt $(call layout_results,$(1))/6_final.def || \
-    $(call layout_make,$(1)) finish; }
+    { $(call layout_make,$(1)) finish && \
+      python3 scripts/gds_fixed_dates.py $(call layout_results,$(1))/6_final.gds; }; }
 
 jdu_slice-gds: jdu_slice-route
 	$(call layout_gds,jdu_slice)
