@@ -1,5 +1,5 @@
 # ============================================================================
-# grt_settings.tcl  No noise cures in the top's repair on global routes
+# grt_settings.tcl  Settings of the top's repair on global routes
 # ============================================================================
 
 # laypnr's cures of nets that neighbours throw put a buffer on every net
