@@ -5,7 +5,9 @@ Qatar-JDU job dispatcher: design review
 The architecture plan was reviewed twice before design work, each time by
 readers who had only the requirements and the plan and who worked concrete
 cases through it. The first review gave findings R1 to R15, the second cases
-S1 to S6. This document keeps the result. Where a fix differs from the one
+S1 to S6. Verification later gave finding V1, and the clock gating plan for
+idle power had a review of its own before its RTL work (C1 to C13). This
+document keeps the result. Where a fix differs from the one
 the review suggested, the specification gives the design that was built.
 
 1 Findings
@@ -175,3 +177,58 @@ and ``stopped_lane``. Depth 5 also gave the same cycle counts as depth 6 in
 ``peak``, ``rate``, ``random`` (seed 1) and ``stopped_lane``. The storage
 stays, so that the credits still cover every operation that the top can send.
 The new depth saves one 53-bit entry in each slice.
+
+4 Clock gating review
+=====================
+
+The clock gating plan for idle power (section 8 of the specification) was
+read against the requirements and the first pass's figures by a reviewer who
+had no part in the change, before the RTL work, with the aim of breaking it.
+The findings and their outcome are listed below. Figures are from the first
+full pass at the slow corner.
+
+===== ================================ ======== =========================================
+Item  Failing case                     Severity Fix
+===== ================================ ======== =========================================
+C1    A widened enable without the     serious  A hold multiplexer is removed only under
+      hold multiplexer changes                  the exact load condition. The lane issue
+      ``lane_issue_word`` while the             word, host word and lookup stage keep
+      lane stalls.                              their multiplexers.
+C2    A gate sees the edge up to       serious  Leaf gates beside their registers, at
+      174 ps before its flip-flops and          most 33 flip-flops each; enables from
+      needs 55 to 85 ps of enable               flip-flops or input ports, each budgeted
+      setup.                                    in synthesis (worst enable +121 ps in
+                                                the slice, +167 ps at the top).
+C3    The lane grant (14.8 ps of       serious  Head gates open on a queued word or a
+      slack) cannot drive the head              head loaded in the last cycle; the D
+      gates.                                    input still clears the head.
+C4    Slice boundary gates beside the  serious  Boundary gates are leaf gates.
+      root see the edge about 280 ps
+      early.
+C5    Gated data beside an ungated     serious  Valid and data of a port share one
+      valid puts one port on two                gate; sections 5.5 and 8 of the
+      clock paths.                              specification changed.
+C6    Insertion margin (28.6 ps) is    serious  Gates are sized by the layout (ICGx1 to
+      less than one gate's delay.               larger drives) and groups are capped at
+                                                33 flip-flops.
+C7    The idle bar falls with the      serious  Ungated flip-flops counted at each level
+      load, to about 7.9 mW.                    (428 at the top, 3 per slice).
+C8    Nested gates near the root add   advice   One level of gating.
+      a gate delay and see the edge
+      250 to 450 ps early.
+C9    Enables must take each           advice   Every enable includes its register's
+      register's own reset.                     own reset; synchronizers and reset
+                                                registers stay ungated.
+C10   Gating the APB domain saves      advice   Only the core-side snapshot is gated.
+      0.01 mW and may hide a crossing
+      qualifier.
+C11   Scan chains cross gated leaves,  advice   Flip-flops of one gate are stitched in a
+      and each step is a shift hold             row; shift hold is judged by sign-off at
+      path.                                     the fast corner.
+C12   The flat timing check judged     advice   The flat check judges every gate's
+      register paths only.                      enable at both corners.
+C13   Equivalence does not show that   advice   Registers that now hold between
+      the function is unchanged.                transfers are listed in the run record;
+                                                the bench, coverage and mutants run on
+                                                the new RTL.
+===== ================================ ======== =========================================
