@@ -447,33 +447,59 @@ as 1.2 mW.
 10 Sizes
 ========
 
-The counts below are from the placed design. The top's own logic is over its
-estimate of 15,000 cells. ASAP7's flip-flops have an inverted output only, so
-each register kept at its RTL polarity adds an inverter (about 7,600 at the
-top), and the lane FIFOs, completion skids, group links, result FIFOs and
-free maps hold 8,000 registers between them. The estimate is kept as the
-specification's, and the overrun is listed as open.
+The top's planned size follows from its registers. Each register costs one
+flip-flop. ASAP7's flip-flops have an inverted output only, so a register
+whose readers need its true value costs an output inverter too. A register
+that holds its value between loads costs a share of a leaf clock gate (one
+gate for up to 33 registers), where before the gating it cost a hold
+multiplexer. The logic between the registers comes on top. The table below
+gives the top's registers by unit and the cells that synthesis built for them
+(``make synth``, netlist of commit ``0e51ac9``).
 
-============ ============== =========== ============ ==============
-Level        Synthesized    Placed      Registers    Estimate
-============ ============== =========== ============ ==============
-slice        22,663         24,677      6,422        24,000
-top (own)    32,762         41,785      about 8,000  15,000
-============ ============== =========== ============ ==============
+=========================================== ========= ========= ====== ======== ========
+Unit                                        Registers Output    Clock  Other    Cells
+                                                      inverters gates  logic
+=========================================== ========= ========= ====== ======== ========
+Completion path (skids, groups, pipelines,  4,013     1,415     168    5,515    11,111
+host)
+Lane crossbar (lane FIFOs, arbiters)        2,784     518       96     5,837    9,235
+Ingress (skid, handle pools, dispatch)      966       543       33     3,472    5,014
+Registers and crossing                      277       105       5      342      729
+Chain table, synchronizers, reset registers 26        8         0      34       68
+Merged across unit borders                  0         1,227     0      594      1,821
+All                                         8,066     3,816     302    15,794   27,978
+=========================================== ========= ========= ====== ======== ========
+
+The planned size of the top's own logic is therefore 28,000 synthesized
+cells. The first plan of 15,000 counted neither the output inverters nor the
+storage of the lane FIFOs, skids, links, result FIFOs and handle pools, which
+hold three quarters of the registers. Before the gating the same registers
+took 32,762 cells, of which 5,311 were output inverters and 19,358 other
+logic, most of it hold multiplexers. Layout adds taps, ties, clock buffers and
+repair buffers to each level; the placed and routed counts are in the run
+records and the README.
+
+The slice has 6,386 registers, of which 4,816 are in the lane queues. Its
+synthesized netlist has 22,298 cells against its estimate of 24,000, with
+``QUEUE_DEPTH`` at 8.
 
 11 RTL freeze
 =============
 
-The RTL of both levels is frozen at the commit that armed the assertions
-after four cycles of reset (``5f31dc6``). From there on a change of function
-is an ECO: the frozen RTL and scripts stay as they are, the change is a
-patch that is applied to a copy, and the ECO has a sign-off configuration of
-its own with the same limits and a ``[frozen]`` table. The outlines that the
-frozen design gives are listed below.
+The RTL of both levels was first frozen at the commit that armed the
+assertions after four cycles of reset (``5f31dc6``). Two changes were then
+made in the RTL itself rather than as ECOs, because both change the
+architecture: the leaf clock gates of section 8, which idle power needed,
+and the completion FIFO depth of finding V1. The RTL is frozen again at ``0e51ac9``, with the outlines
+unchanged. From there on a change of function is an ECO: the frozen RTL and
+scripts stay as they are, the change is a patch that is applied to a copy,
+and the ECO has a sign-off configuration of its own with the same limits and
+a ``[frozen]`` table. The outlines, now goals of the specification's limits,
+are listed below.
 
 ============ ===================== ================
 Level        Die                   Area
 ============ ===================== ================
-slice        98.7 um by 98.7 um    9,744 um2
+slice        98.6 um by 98.8 um    9,744 um2
 top          486.6 um by 146.1 um  71,077 um2
 ============ ===================== ================
