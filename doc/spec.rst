@@ -377,6 +377,19 @@ ports through short logic. Gates are the kit's integrated clock gate behind
 ``jdu_clock_gate``, with the test enable tied to ``scan_en``, so that shift
 mode clocks every register.
 
+The port budgets count from the mean clock arrival of the registers on port
+paths, and sign-off times each port path from its own register's arrival, so
+a register that stands off the mean costs its own side of the budget and
+never the other side's. The mean is the one insertion delay that the
+integration notes give for each level, to which the chip balances its own
+registers. Sign-off holds each level's port registers within 5% of the period
+of that level's mean (55.6 ps). The flat check holds the port registers of
+both levels, read through the hierarchy, to the same 55.6 ps around their
+common mean, so that one insertion delay describes both levels at the ports.
+The slice clock pins are balanced after the tree and again on extracted
+wires, until the slices' registers meet the top's mean arrival within about
+one buffer's delay (25 ps).
+
 The idle window is 1,000 core cycles with both clocks running, the resets
 released and no job, operation or completion in flight anywhere in the
 block, after the workload has drained. Its power must be at most 15% of the

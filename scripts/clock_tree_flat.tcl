@@ -7,11 +7,15 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set corner          $::env(CORNER)
 set skew_limit      100.0
 set insertion_limit 595.0
-set spread_limit    30.0
 
 set clock  [get_clocks core_clk]
 set ps     [expr { 1e12 * [sta::time_ui_sta 1] }]
 set period [expr { $ps * [get_property $clock period] }]
+
+# The port registers of both levels, read flat, stand within 5% of the
+# period of their mean arrival, the one insertion delay that integration
+# balances the chip's registers to.
+set spread_limit [expr { 0.05 * $period }]
 if { ![get_property $clock is_propagated] } {
   error "core_clk is not propagated"
 }
