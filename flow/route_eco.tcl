@@ -19,6 +19,7 @@
 # inside an incremental session of the global router, which reroutes the
 # nets they touch and trims their old wires for the detailed router.
 source [file join [file dirname [info script]] repair_modes.tcl]
+source [file join [file dirname [info script]] slice_clock.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 
@@ -36,9 +37,17 @@ for { set round 1 } { $round <= 2 } { incr round } {
   global_route -start_incremental
   if { $round == 1 } {
     buffer_ports -inputs
+    # The slice clock pins are balanced again on extracted wires, on which
+    # the leaf nets behind the top's gates come out slower than estimated.
+    if { [info exists ::env(SLICE_MASTER)] } {
+      balance_slice_clocks ""
+    }
   }
   repair_design_helper
   function_setup_repair
+  if { $round == 1 } {
+    repair_timing_helper -hold
+  }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1

@@ -7,10 +7,13 @@
 # registers are taken at the pin's arrival plus the view's latest clock
 # tree path: the view gives no mean, and its latest register stood within
 # 15 ps of the slice's mean register arrival (252.5 ps at the slow corner,
-# sign-off run S11), where the earliest stood 55 ps before it.
+# sign-off run S11), where the earliest stood 55 ps before it. Arrivals are
+# the late ones, because with both corners loaded the early arrival comes
+# from the fast corner. Parasitics are estimated from the placement or the
+# global routes, or, given as "", taken as they stand (extracted).
 proc slice_clock_arrival { pin } {
   set ps [expr { 1e12 * [sta::time_ui_sta 1] }]
-  expr { $ps * ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0 }
+  expr { $ps * [get_property $pin arrival_max_rise] }
 }
 
 proc balance_slice_clocks { parasitics } {
@@ -25,7 +28,9 @@ proc balance_slice_clocks { parasitics } {
     utl::error FLW 913 "Slice clocks: no clock tree path in $view"
   }
 
-  estimate_parasitics $parasitics
+  if { $parasitics ne "" } {
+    estimate_parasitics $parasitics
+  }
   set arrivals {}
   foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
     if { [string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]] } {
@@ -49,7 +54,9 @@ proc balance_slice_clocks { parasitics } {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin_name] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr { $y + 1000 }]]] \
         -buffer_name clkbuf_slice -net_name clknet_slice
-      estimate_parasitics $parasitics
+      if { $parasitics ne "" } {
+        estimate_parasitics $parasitics
+      }
       incr added
     }
     utl::report [format "Slice clocks: %s with %d buffers, registers at %.1f ps against %.1f ps" \

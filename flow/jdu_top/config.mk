@@ -74,12 +74,18 @@ export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/regroup.tcl
 # between slices 1 and 2, which has no rows. A large root buffer at its foot
 # restores the edge, and took 40 ps off the insertion delay. The tree's nets
 # get no wider spacing, because the global router took it off most of them
-# in the crowded middle of the spine.
+# in the crowded middle of the spine. Behind the 302 leaf gates a tree of
+# RVT buffers reached 633 ps at the slow corner, read flat (run T17),
+# against 595 ps, so the tree takes SLVT buffers (about 100 ps less). Repair
+# keeps 10 ps of setup in hand for the extraction at sign-off.
 export LEVEL_SDC              = $(SDC_FILE)
-export CTS_ARGS               = -max_skew 30 -root_buf BUFx16f_ASAP7_75t_R -apply_ndr none
+export CTS_ARGS               = -max_skew 30 -root_buf BUFx16f_ASAP7_75t_SL \
+                                -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+                                -apply_ndr none
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------
