@@ -7,6 +7,7 @@ BUILD   := build
 LEVELS  := jdu_slice jdu_top
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 
 .PHONY: all sram synth place early images images-placed sources bench mutants model ci signoff clean
 
@@ -74,6 +75,9 @@ images-placed: jdu_top-place
 images: jdu_top-gds
 	$(call image,$(SLICE_DIR)/6_final.def,doc/images/jdu_slice_routed.png,,500)
 	$(call image,$(TOP_DIR)/6_final.def,doc/images/jdu_top_routed.png,$(BUILD)/jdu_slice/views/jdu_slice.lef,900)
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(TOP_DIR)/6_final.def doc/images/jdu_top_floorplan.png 900 \
+	  $(filter %_R_1x_220121a.lef %_L_1x_220121a.lef %_SL_1x_220121a.lef,$(IMAGE_LEF)) \
+	  $(BUILD)/sram/fakeregfile_64x64.lef $(BUILD)/jdu_slice/views/jdu_slice.lef
 
 # Feed points under the top's bumps (committed, made by this rule)
 sources: jdu_top-gds
