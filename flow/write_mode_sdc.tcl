@@ -4,24 +4,7 @@
 
 # One corner alone, as sign-off times it, so that the port budgets refer to
 # the register nearest the mean clock arrival at that corner.
-set corners $::env(TIMING_CORNERS)
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(VIEW_ODB)
-
-# Parasitics go in ahead of the constraints, because the port budgets are
-# measured on the routed clock tree.
-foreach corner $corners {
-  read_spef -corner $corner $::env([string toupper $corner]_SPEF_FILE)
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] load_mode.tcl]
 
 write_sdc -digits 4 $::env(SDC_OUT)
 

@@ -2,22 +2,7 @@
 # mode_slack.tcl  Worst setup and hold slack of one mode
 # ============================================================================
 
-set corners $::env(TIMING_CORNERS)
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(VIEW_ODB)
-
-foreach corner $corners {
-  read_spef -corner $corner $::env([string toupper $corner]_SPEF_FILE)
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. flow load_mode.tcl]
 
 # Slack per corner, in ps
 foreach corner $corners {

@@ -78,7 +78,7 @@ define views_mode_sdc
 $(VIEWS_OUT)/$(1)/$(1).$(2).$(3).sdc: $(call views_results,$(1))/6_final.odb $(VIEWS_ROOT)/constraints/$(1).$(2).sdc \
                                     $(VIEWS_ROOT)/constraints/$(1).sdc $(call views_spef,$(1),$(3)) \
                                     $(call views_slice_lib,$(1),$(3)) \
-                                    $(VIEWS_ROOT)/flow/write_mode_sdc.tcl $(VIEWS_HOME)/view_header.py
+                                    $(VIEWS_ROOT)/flow/write_mode_sdc.tcl $(VIEWS_ROOT)/flow/load_mode.tcl $(VIEWS_HOME)/view_header.py
 	mkdir -p $(VIEWS_OUT)/$(1)/logs
 	$(call views_timing_env,$(1)) TIMING_CORNERS=$(3) \
 	  MODE_SDC=constraints/$(1).$(2).sdc SDC_OUT=$$@.tmp \
@@ -145,7 +145,7 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS),$(eval $(
 # Each written SDC times alike with the project's, within half a picosecond
 $(VIEWS_OUT)/$(1)/sdc_check.rpt: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS), \
                                    $(VIEWS_OUT)/$(1)/$(1).$(mode).$(corner).sdc)) \
-                                 $(VIEWS_HOME)/compare_sdc.py $(VIEWS_HOME)/mode_slack.tcl
+                                 $(VIEWS_HOME)/compare_sdc.py $(VIEWS_HOME)/mode_slack.tcl $(VIEWS_ROOT)/flow/load_mode.tcl
 	$(call views_timing_env,$(1)) VIEWS_TOOL=$(VIEWS_TOOL) VIEWS_THREADS=$(VIEWS_THREADS) \
 	  python3 $(VIEWS_HOME)/compare_sdc.py --jobs $(VIEWS_JOBS) $$@.tmp \
 	  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS), \
