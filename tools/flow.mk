@@ -136,7 +136,7 @@ $(eval $(call stage_inputs,3_5_place_dp,$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PL
 $(eval $(call stage_inputs,4_1_cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(LEVEL_SDC) $(REPAIR_MODES_TCL) $(SLICE_CLOCK_TCL)))
 $(eval $(call stage_inputs,5_1_grt,$(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(GRT_SETTINGS_TCL) $(REPAIR_MODES_TCL)))
 $(eval $(call stage_inputs,5_2_route,$(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(REPAIR_MODES_TCL) \
-  $(SLICE_CLOCK_TCL) $(GRT_SETTINGS_TCL)))
+  $(SLICE_CLOCK_TCL)))
 $(eval $(call stage_inputs,6_report,$(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL)))
 
 $(RESULTS_DIR)/1_1_netlist.stamp: $(INPUTS_DIR)/1_netlist.sha256 $(INPUTS_DIR)/1_design.sha256
