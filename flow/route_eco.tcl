@@ -9,9 +9,7 @@
 # most of them before fill: one round left 28 of 137 and two left 5, each
 # within 4 ps of the limit. A margin of 10% on the limit left more (8), with
 # 65 ps of setup lost to the new wires. The first round also buffers the scan
-# inputs that were stitched after the ports were buffered. With the leaf
-# gates, two rounds left five ends up to 23.7 ps short of setup (run T19),
-# the worst a lane grant into slice 1, so a third round repairs setup again.
+# inputs that were stitched after the ports were buffered.
 
 # ----------------------------------------------------------------------------
 # Rounds of repair on extracted wires
@@ -25,10 +23,7 @@ source [file join [file dirname [info script]] slice_clock.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 
-# The router's settings of the repair on global routes hold here too.
-source_env_var_if_exists GRT_SETTINGS_TCL
-
-for { set round 1 } { $round <= 3 } { incr round } {
+for { set round 1 } { $round <= 2 } { incr round } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {
