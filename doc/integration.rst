@@ -2,44 +2,672 @@
 Qatar-JDU job dispatcher: integration notes
 ==============================================
 
-These notes give what the chip around ``jdu_top`` must provide. The ports,
-word formats and registers are in the interface document.
+``jdu_top`` is a hardened block of 486.6 um by 146.1 um in ASAP7. Four
+instances of the hardened partition ``jdu_slice`` stand in a row along its
+north side, the west block holds the chain table (eight 64x64 SRAMs), the
+ingress, the completion pipelines and the APB registers, and the spine under
+the slices holds the lane FIFOs and completion skids. The core runs at
+900 MHz (``core_clk``) and the APB registers at 100 MHz (``apb_pclk``).
+The ports, word formats and registers are given in the interface document,
+and the design behind them in the specification.
 
-1 Clocks and resets
-===================
+The block is not signed off. The open items that concern integration are
+the top's static drop, four LVS shorts at the slices' constant outputs, the
+idle power and the spread of the port registers' clock at the slow corner
+(sections 8 and 9, and ``signoff/pending``).
 
-``core_clk`` runs at 900 MHz and ``apb_pclk`` at 100 MHz, with no phase
-relation between them. Both reset inputs are active low and may be asserted
-at any time. Each is taken in by a synchronizer, so the clock of its domain
-must run for at least 4 cycles while the reset is low. The configuration held
-in ``CTRL`` and ``LANE_ENABLE`` reaches the core after a core reset before
-the flow-state table clear ends, provided ``apb_pclk`` runs at 100 MHz.
+Every table of figures below was printed by
+``python3 scripts/integration_figures.py`` from the routed databases, the
+checks of ``make checks CHECKS_STAGE=final``, the run records and the
+sign-off settings. The script stops with an error when a source is missing
+or cannot be read. The supply grid in ``flow/top_pdn.tcl`` and the bump
+pattern in ``scripts/bump_sources.py`` are newer than the routed top the
+figures come from, so the tables must be printed again and copied here once
+both levels have been routed again.
 
-2 Engine lanes
-==============
+1 Outline
+=========
+
+The outlines below are those of the routed DEFs written by ``make gds`` and
+of the kit's LEF of the memory.
+
+================= ======== ========= ======== ========================================================
+Cell              Width um Height um Area um2 Source
+================= ======== ========= ======== ========================================================
+jdu_top           486.594  146.07    71,077   build/jdu_top/results/asap7/jdu_top/base/6_final.def
+jdu_slice         98.604   98.82     9,744    build/jdu_slice/results/asap7/jdu_slice/base/6_final.def
+fakeregfile_64x64 8.36     28        234.1    build/sram/fakeregfile_64x64.lef
+================= ======== ========= ======== ========================================================
+
+The blocks inside the top are placed as listed below (routed top DEF,
+``make gds``). The slices are not mirrored. The chain table macros stand in
+two columns of four at the west and east sides of the west block, the west
+column mirrored so that both columns face the logic between them.
+
+====================================== ================= ======= ======= ======= ======= ======
+Instance                               Cell              x0 um   y0 um   x1 um   y1 um   Orient
+====================================== ================= ======= ======= ======= ======= ======
+u_slice0                               jdu_slice         60.912  46.17   159.516 144.99  N
+u_slice1                               jdu_slice         169.344 46.17   267.948 144.99  N
+u_slice2                               jdu_slice         278.208 46.17   376.812 144.99  N
+u_slice3                               jdu_slice         386.64  46.17   485.244 144.99  N
+u_chain_table.g_bank[0].u_sram.u_macro fakeregfile_64x64 1.08    116.928 9.44    144.928 FN
+u_chain_table.g_bank[1].u_sram.u_macro fakeregfile_64x64 1.08    88.848  9.44    116.848 FN
+u_chain_table.g_bank[2].u_sram.u_macro fakeregfile_64x64 1.08    60.768  9.44    88.768  FN
+u_chain_table.g_bank[3].u_sram.u_macro fakeregfile_64x64 1.08    32.688  9.44    60.688  FN
+u_chain_table.g_bank[4].u_sram.u_macro fakeregfile_64x64 52.002  116.928 60.362  144.928 N
+u_chain_table.g_bank[5].u_sram.u_macro fakeregfile_64x64 52.002  88.848  60.362  116.848 N
+u_chain_table.g_bank[6].u_sram.u_macro fakeregfile_64x64 52.002  60.768  60.362  88.768  N
+u_chain_table.g_bank[7].u_sram.u_macro fakeregfile_64x64 52.002  32.688  60.362  60.688  N
+====================================== ================= ======= ======= ======= ======= ======
+
+Each slice holds four more macros of its own, so the block contains 24.
+
+2 Pins and layers
+=================
+
+2.1 Top level
+-------------
+
+The signal pins of ``jdu_top`` are listed below by interface, from the
+routed top DEF (``make gds``). From and to give the span along the edge, x
+on the south and north edges and y on the west edge. No pin is on the east
+edge.
+
+=============== ==== ===== ===== ======= =======
+Interface       Pins Edge  Layer From um To um
+=============== ==== ===== ===== ======= =======
+core clock      1    north M5    277.596 277.596
+APB clock       1    west  M6    141.776 141.776
+core reset      1    west  M6    140.496 140.496
+APB reset       1    west  M6    141.136 141.136
+scan            25   north M5    12.204  385.356
+ingress         98   west  M6    4.176   66.256
+lane issue      544  south M5    61.98   472.716
+lane completion 544  south M5    73.404  484.14
+host completion 34   west  M6    66.896  88.016
+APB             81   west  M6    88.656  139.856
+=============== ==== ===== ===== ======= =======
+
+The block has 1,330 signal pins and the two supply pins of section 2.3. The
+west edge carries, from north to south, ``apb_pclk``, the two resets, the
+APB port, the host completion port and the ingress. Its pins are on M6
+because the SRAM column along that edge blocks M4.
+
+Each lane's issue and completion pins stand together on the south edge
+under the slice that serves the lane, lane 0 westmost. The lanes are placed
+as below (routed top DEF, ``make gds``).
+
+==== ==== ===== ===== ========= ======= ========
+Lane Pins Edge  Layer From x um To x um Under
+==== ==== ===== ===== ========= ======= ========
+0    68   south M5    61.98     84.492  u_slice0
+1    68   south M5    86.604    109.116 u_slice0
+2    68   south M5    111.276   133.788 u_slice0
+3    68   south M5    135.9     158.412 u_slice0
+4    68   south M5    170.412   192.924 u_slice1
+5    68   south M5    195.036   217.548 u_slice1
+6    68   south M5    219.708   242.22  u_slice1
+7    68   south M5    244.332   266.844 u_slice1
+8    68   south M5    279.276   301.788 u_slice2
+9    68   south M5    303.9     326.412 u_slice2
+10   68   south M5    328.572   351.084 u_slice2
+11   68   south M5    353.196   375.708 u_slice2
+12   68   south M5    387.708   410.22  u_slice3
+13   68   south M5    412.332   434.844 u_slice3
+14   68   south M5    437.004   459.516 u_slice3
+15   68   south M5    461.628   484.14  u_slice3
+==== ==== ===== ===== ========= ======= ========
+
+The north edge carries ``core_clk`` and the scan ports, as below (routed top
+DEF, ``make gds``). ``core_clk`` and ``scan_en`` stand over the channel
+between slices 1 and 2, each slice's scan ports over the channel west of
+it, and the top's own scan ports and those of slice 0 between the west
+block's SRAM columns.
+
+============ ===== =======
+Port         Layer x um
+============ ===== =======
+scan_in[0]   M5    12.204
+scan_in[1]   M5    17.484
+scan_in[2]   M5    22.764
+scan_in[3]   M5    28.044
+scan_in[4]   M5    33.324
+scan_in[5]   M5    38.604
+scan_out[4]  M5    43.884
+scan_out[5]  M5    49.164
+scan_in[6]   M5    160.716
+scan_in[7]   M5    163.164
+scan_out[6]  M5    165.612
+scan_out[7]  M5    168.06
+scan_in[8]   M5    268.524
+scan_in[9]   M5    269.532
+scan_out[0]  M5    270.54
+scan_out[1]  M5    271.548
+scan_out[2]  M5    272.556
+scan_out[3]  M5    273.564
+scan_out[8]  M5    274.572
+scan_out[9]  M5    275.58
+scan_en      M5    276.588
+core_clk     M5    277.596
+scan_in[10]  M5    378.012
+scan_in[11]  M5    380.46
+scan_out[10] M5    382.908
+scan_out[11] M5    385.356
+============ ===== =======
+
+2.2 Slice
+---------
+
+The slice is seen only inside the top's views, and its pins matter to
+integration only where the top's layout is reopened. Every signal pin of
+``jdu_slice`` is on its south edge on M5, facing the spine, as listed below
+in the slice's own frame (routed slice DEF, ``make gds``). The clock pin
+stands between the pins of lanes 7 and 8.
+
+==================== ==== ===== ===== ========= =======
+Interface            Pins Edge  Layer From x um To x um
+==================== ==== ===== ===== ========= =======
+core clock           1    south M5    58.284    58.284
+core reset           1    south M5    13.356    13.356
+scan                 5    south M5    13.452    13.836
+lane enable          16   south M5    13.932    15.372
+job operation        66   south M5    15.468    21.708
+completion operation 55   south M5    21.804    26.988
+retire result        43   south M5    27.084    31.116
+status               2    south M5    31.212    31.308
+lane heads           560  south M5    31.404    85.164
+==================== ==== ===== ===== ========= =======
+
+Placed in the top, the slices' pins stand on the line y = 46.17 um, at the
+x positions below (routed DEFs, ``make gds``).
+
+======== =============== ============== ============= =============
+Instance South edge y um First pin x um Last pin x um core_clk x um
+======== =============== ============== ============= =============
+u_slice0 46.17           74.268         146.076       119.196
+u_slice1 46.17           182.7          254.508       227.628
+u_slice2 46.17           291.564        363.372       336.492
+u_slice3 46.17           399.996        471.804       444.924
+======== =============== ============== ============= =============
+
+2.3 Layers and supply pins
+--------------------------
+
+The layers of each level are used as follows.
+
+========== ================ ================== =================================
+Level      Signal routing   Supply pins        Obstructed in the LEF
+========== ================ ================== =================================
+jdu_top    M2 to M7         M9                 M1 to M8 over the die
+jdu_slice  M2 to M6         M6                 M1 to M6 over the die
+========== ================ ================== =================================
+
+The top crosses the slices on vertical M7 only, and runs east-west signals
+on M2, M4 and M6 in the spine. No chip wire can cross ``jdu_top``, because
+its LEF obstructs M1 to M8 and its M9 holds the supply straps.
+
+The supply pins are straps over the die, listed below from the routed DEFs
+(``make gds``). The position is x for north-south straps and y for
+east-west ones, in the level's own frame.
+
+========= ==== ===== ====== =========== ======== ======== ===============
+Level     Rail Layer Straps Direction   Width um Pitch um Positions um
+========= ==== ===== ====== =========== ======== ======== ===============
+jdu_top   VDD  M9    23     north-south 1.6      21.6     8.28 to 483.48
+jdu_top   VSS  M9    23     north-south 1.6      21.6     5.08 to 480.28
+jdu_slice VDD  M6    18     east-west   0.416    5.4      2.105 to 93.905
+jdu_slice VSS  M6    18     east-west   0.416    5.4      1.593 to 93.393
+========= ==== ===== ====== =========== ======== ======== ===============
+
+The top's straps above come from the grid before the present
+``flow/top_pdn.tcl``, which sets M8 and M9 to 1.5 um straps at a 5 um pitch
+(section 8.1). The top's row must be printed again from the next routed
+top.
+
+3 Clocks
+========
+
+``core_clk`` has a period of 1.111 ns in function mode and 10 ns in shift
+mode. ``apb_pclk`` has a period of 10 ns and no phase relation to
+``core_clk``. Sign-off allows 33 ps of uncertainty for setup and 8 ps for
+hold on both clocks. In shift mode both clocks run at 100 MHz with
+``scan_en`` held at 1.
+
+The clock pins stand as below (routed DEFs, ``make gds``). ``core_clk``
+enters at the north end of the channel between slices 1 and 2. That
+channel has no rows, so the port's net runs about 100 um down the channel
+to the root buffer (``BUFx16f_ASAP7_75t_R``) in the spine, and the tree
+feeds the slices' clock pins and the top's register groups from there.
+
+========= ======== ===== ===== ======= =======
+Level     Port     Edge  Layer x um    y um
+========= ======== ===== ===== ======= =======
+jdu_top   core_clk north M5    277.596 146.028
+jdu_top   apb_pclk west  M6    0.035   141.776
+jdu_slice core_clk south M5    58.284  0.042
+========= ======== ===== ===== ======= =======
+
+The arrival of ``core_clk`` at every register clock pin of both levels,
+read flat through the hierarchy by ``make checks CHECKS_STAGE=final``, is
+given below. The latest arrival is the insertion delay from the port. The
+port spread is the largest distance of a register on a port path from the
+mean arrival of those registers. The limits are an insertion delay of
+595 ps and a skew of 100 ps, SRAM clock pins included, and a port spread
+of 30 ps. The slow corner misses the last (open).
+
+======= =========== ========= ======= ============== ========== =============
+Corner  Earliest ps Latest ps Skew ps Port spread ps Clock pins On port paths
+======= =========== ========= ======= ============== ========== =============
+slow    490.0       566.4     76.4    44.0           33,638     7,430
+typical 346.1       405.2     59.1    29.5           33,638     7,430
+fast    261.9       314.2     52.2    27.7           33,638     7,430
+======= =========== ========= ======= ============== ========== =============
+
+The sign-off runs of each level read the register clock latency at the slow
+corner as below (run records 06 and 07). The top's registers are balanced
+against the slices' own latency.
+
+========= ========== ======= ============== =========================
+Level     Latency ps Skew ps Port spread ps Record
+========= ========== ======= ============== =========================
+jdu_slice 286        39      34             runs/06_slice_signoff.rst
+jdu_top   555        45      24.4           runs/07_top_signoff.rst
+========= ========== ======= ============== =========================
+
+The hand-off Liberty written by ``make views`` gives the clock tree path
+from each clock port to the registers, as below for an ideal input edge.
+
+========= ======== ========== ========== ==========
+Level     Port     Slow       Typical    Fast
+========= ======== ========== ========== ==========
+jdu_top   core_clk 418 to 536 304 to 394 236 to 313
+jdu_top   apb_pclk 67 to 81   48 to 56   37 to 43
+jdu_slice core_clk 262 to 347 185 to 241 142 to 184
+========= ======== ========== ========== ==========
+
+The port budgets of section 5 count from the mean clock arrival at the
+block's registers, not from the clock port. The chip's tree must therefore
+deliver ``core_clk`` to the port early by the block's insertion delay
+against the registers that the block talks to, or the chip's timing must
+read the Liberty's clock tree paths.
+
+4 Resets
+========
+
+Both reset inputs are active low and may be asserted at any time. Each is
+taken in by a synchronizer (``jdu_reset_sync``) whose first flip-flop is
+cleared asynchronously, so both edges of the reset reach the logic on its
+own clock. The clock of the domain must run for at least 4 cycles while its
+reset is low. Inside the block, each reset input is bounded by one core
+period (1.111 ns) to the synchronizers it clears, and has no hold or
+removal check. The reset synchronizers are in no scan chain. Each reset
+acts alone as given below.
+
+=============== ========== ====================================================
+Reset           Domain     Effect when asserted alone
+=============== ========== ====================================================
+``core_rst_n``  core_clk   Empties every queue and FIFO, frees every handle,
+                           clears the counters and ``ERROR``, then clears the
+                           flow-state table (64 cycles). The APB registers keep
+                           their values.
+``apb_presetn`` apb_pclk   Returns ``CTRL`` and ``LANE_ENABLE`` to their reset
+                           values, which the core then takes up. Core work goes
+                           on. ``apb_pready`` is low during the reset.
+=============== ========== ====================================================
+
+After a core reset, ready and valid outputs fall after the second
+``core_clk`` edge that follows the fall of ``core_rst_n``, or after the
+third when the fall comes close to an edge. From the fourth edge until the
+clear has ended, ``ingress_ready``, every ``lane_cpl_ready``,
+``lane_issue_valid`` and ``host_cpl_valid`` are low, so no transfer takes
+place. The configuration held in ``CTRL`` and ``LANE_ENABLE`` reaches the
+core before the clear ends, provided ``apb_pclk`` runs at 100 MHz. While
+the core is in reset, an APB access to a core register ends with
+``apb_pslverr``. After either reset ends, the APB side sends the
+configuration to the core again.
 
 The engine lanes must be reset together with the core domain. A handle is
 free again after a core reset, so a completion of a job issued before the
-reset could not be told apart from one of a new job on the same handle. Each
-lane must return every issue tag exactly once and unchanged, and no tag that
-it was not given. Stage order within a flow holds for stages after stage 0
-only if each lane completes in issue order. A lane that stops taking words stops every later job of the
-slices that have work for it, and then the ingress; completions keep flowing.
+reset could not be told apart from one of a new job on the same handle.
 
-3 Software
-==========
+5 Port budgets
+==============
+
+A port budget is the share of a path that lies outside the block, given as
+the input or output delay. Every budget counts from the mean clock arrival
+at the block's registers on that clock, which the hand-off SDC names as a
+register clock pin (``-reference_pin``). Inputs are driven by a
+``BUFx2_ASAP7_75t_R`` and outputs load 4 fF. The budgets below are printed
+from ``signoff/jdu_top.limits.toml``, ``signoff/jdu_top.toml`` and
+``signoff/jdu_slice.toml``. The entry for ``*`` covers every port that no
+other entry of the mode names.
+
+========= ===== ======== ========= ================= ======= =========================== =========================================================================================
+Level     Modes Input ns Output ns Driver            Load fF File                        Ports
+========= ===== ======== ========= ================= ======= =========================== =========================================================================================
+jdu_top   func  0.5      0.5       BUFx2_ASAP7_75t_R 4       signoff/jdu_top.limits.toml ingress_*
+jdu_top   func  0.61     0.61      BUFx2_ASAP7_75t_R 4       signoff/jdu_top.limits.toml lane_*
+jdu_top   func  0.445    0.445     BUFx2_ASAP7_75t_R 4       signoff/jdu_top.limits.toml host_cpl_*
+jdu_top   func  4.0      4.0       BUFx2_ASAP7_75t_R 4       signoff/jdu_top.limits.toml apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr
+jdu_top   all   0.1                BUFx2_ASAP7_75t_R 4       signoff/jdu_top.toml        scan_en scan_in*
+jdu_top   all   0.444    0.444     BUFx2_ASAP7_75t_R 4       signoff/jdu_top.toml        *
+jdu_slice all   0.555              BUFx2_ASAP7_75t_R 4       signoff/jdu_slice.toml      lane_grant*
+jdu_slice all   0.667    0.667     BUFx2_ASAP7_75t_R 4       signoff/jdu_slice.toml      *
+========= ===== ======== ========= ================= ======= =========================== =========================================================================================
+
+For the chip this means the following budgets at ``jdu_top``.
+
+=============== ================ ============= ===================================
+Interface       Clock            Function mode Shift mode
+=============== ================ ============= ===================================
+Ingress         core_clk         0.5 ns        0.444 ns at 10 ns
+Engine lanes    core_clk         0.61 ns       0.444 ns at 10 ns
+Host completion core_clk         0.445 ns      0.444 ns at 10 ns
+APB             apb_pclk         4.0 ns        0.444 ns at 10 ns
+Scan inputs     core_clk         0.1 ns        0.1 ns
+Scan outputs    core_clk         0.444 ns      0.444 ns at 10 ns
+=============== ================ ============= ===================================
+
+The hand-off SDC of shift mode keeps the function-mode budgets at the
+10 ns period, which leave the outside at least 0.444 ns on every port but
+the scan inputs, so it is not looser on the block than sign-off. The scan inputs are static in
+function mode, and their 0.1 ns lets the first flip-flop of a chain stand
+anywhere on the die. Valid, word and ready outputs come straight from
+registers, and ``lane_issue_ready`` and ``host_cpl_ready`` drive only the
+load enable of an output register and the pop of the queue behind it
+(interface document, section 1).
+
+6 Engine lanes and software
+===========================
+
+Each lane must return every issue tag exactly once and unchanged, and no
+tag that it was not given. Stage order within a flow holds for stages after
+stage 0 only if each lane completes in issue order. A lane that stops
+taking words stops every later job of the slices that have work for it,
+and then the ingress, while completions keep flowing.
 
 A lane is taken out of service in three steps: clear its bit in
 ``LANE_ENABLE``, wait until its bit in ``LANE_BUSY`` reads 0, then stop or
 reset the engine. Flows already bound to the lane finish there. ``ERROR``
-bits are sticky and are cleared by writing 1. A read of a core register while
-the core is in reset ends with ``apb_pslverr``.
+bits are sticky and are cleared by writing 1. A read of a core register
+while the core is in reset ends with ``apb_pslverr``.
 
-4 Scan
+7 Scan
 ======
 
-Scan ports are ``scan_en``, ``scan_in[11:0]`` and ``scan_out[11:0]``. Chains
-0 to 2 are in the top's core domain, chain 3 in its APB domain, and chains
-``4+2s`` and ``5+2s`` in slice ``s``. In shift mode both clocks run at
-100 MHz with ``scan_en`` held at 1. The reset synchronizers are not in any
-chain.
+The scan ports are ``scan_en``, ``scan_in[11:0]`` and ``scan_out[11:0]``,
+all on the north edge (section 2.1). Chains 0 to 2 are in the top's core
+domain, chain 3 in its APB domain, and chains ``4+2s`` and ``5+2s`` in
+slice ``s``. The clock gates take ``scan_en`` as their test enable, so
+shift mode clocks every register. The chains below were read by
+``make checks CHECKS_STAGE=final``, which also shifted a pattern through
+each of them (Shift). In / out gives the x positions of ``scan_in`` and
+``scan_out`` of the chain on the north edge. An inverting chain returns
+its pattern complemented at ``scan_out``.
+
+========= ===== ================ ====== ========= ================= =====
+Level     Chain Flip-flops of    Length Inverting In / out x um     Shift
+========= ===== ================ ====== ========= ================= =====
+jdu_top   0     jdu_top          2,648  no        12.204 / 270.54   PASS
+jdu_top   1     jdu_top          2,648  no        17.484 / 271.548  PASS
+jdu_top   2     jdu_top          2,646  no        22.764 / 272.556  PASS
+jdu_top   3     jdu_top          107    yes       28.044 / 273.564  PASS
+jdu_top   4     u_slice0 chain 0 3,211  yes       33.324 / 43.884   PASS
+jdu_top   5     u_slice0 chain 1 3,211  yes       38.604 / 49.164   PASS
+jdu_top   6     u_slice1 chain 0 3,211  yes       160.716 / 165.612 PASS
+jdu_top   7     u_slice1 chain 1 3,211  yes       163.164 / 168.06  PASS
+jdu_top   8     u_slice2 chain 0 3,211  yes       268.524 / 274.572 PASS
+jdu_top   9     u_slice2 chain 1 3,211  yes       269.532 / 275.58  PASS
+jdu_top   10    u_slice3 chain 0 3,211  yes       378.012 / 382.908 PASS
+jdu_top   11    u_slice3 chain 1 3,211  yes       380.46 / 385.356  PASS
+jdu_slice 0     jdu_slice        3,211  yes                         PASS
+jdu_slice 1     jdu_slice        3,211  yes                         PASS
+========= ===== ================ ====== ========= ================= =====
+
+The top's 12 chains hold 33,737 flip-flops. The longest chain sets the
+shift of one pattern at 3,211 cycles. The last flip-flop of chain 3 is in
+the APB domain and drives ``scan_out[3]``, which is read only in shift
+mode.
+
+8 Supply and IR drop
+====================
+
+8.1 Grids
+---------
+
+The slice has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and
+M5 straps of 0.216 um over its SRAMs. Its supply pins are its M6 straps,
+which meet the top's M7 straps. The top adds M5 and M6 straps outside the
+slices, M7 straps over the whole die, and an M8 and M9 mesh whose M9
+straps are the block's supply pins. The grid now in ``flow/top_pdn.tcl``
+sets M8 and M9 to 1.5 um straps at a 5 um pitch, which divides the 50 um
+bump pitch, and gives each chain table macro its own M5, M6 and M7 straps
+down to its M4 supply pins. The routed top of section 2.3 and of run record
+07 was built on the earlier grid (M9 at a 21.6 um pitch).
+
+8.2 Bumps
+---------
+
+The bump pattern is that of the present ``scripts/bump_sources.py``. The
+bumps stand in columns 50 um apart, the first at x = 9 um, and VDD and VSS
+alternate down each column every 25 um from y = 13 um, VDD first, so each
+rail has a 50 um grid. A bump is a 16 um pad, and it feeds every M9 strap
+of its own rail that lies wholly under the pad, at the pad's centre line
+and 16/3 um either side of it. The bumps that the script places on the
+routed top's die are given below.
+
+==== ===== ======= =========== ==== ===========
+Rail Bumps Columns Column x um Rows Row y um
+==== ===== ======= =========== ==== ===========
+VDD  30    10      9 to 459    3    13, 63, 113
+VSS  30    10      9 to 459    3    38, 88, 138
+==== ===== ======= =========== ==== ===========
+
+The feed points in ``signoff/jdu_top.sources.toml``, which the top's
+sign-off reads, were written by the earlier pattern, so few of them lie
+under a pad of the present one, as the count below shows. The file must be
+written again by ``scripts/bump_sources.py`` from the next routed top
+before sign-off.
+
+==== ===== ====== ===========
+Rail Layer Points Under a pad
+==== ===== ====== ===========
+VDD  M9    90     3
+VSS  M9    81     9
+==== ===== ====== ===========
+
+The chip must place its bumps, or its own grid's feeds onto the block's
+M9, at these positions.
+
+8.3 Static drop
+---------------
+
+The static drop may reach 2% on each rail from the bumps to the cells. The
+slice takes 0.5% of it and the top 1.5%, and every macro counts as 1.2 mW.
+The percentages are of 0.7 V (50.2 mV is 7.17%). The sign-off runs of the
+two levels (run records 06 and 07) found the drop below. The top fails, at
+chain table bank 0 in the north-west corner of the west block (open).
+
+========= ======== ===== ====== ======= ====================================================== =========================
+Level     Rail     Share Drop   Drop mV Peak at                                                Record
+========= ======== ===== ====== ======= ====================================================== =========================
+jdu_slice VDD, VSS 0.5%  0.347% 2.4 mV                                                         runs/06_slice_signoff.rst
+jdu_top   VDD      1.5%  7.17%  50.2 mV u_chain_table.g_bank[0].u_sram.u_macro (5.26, 130.848) runs/07_top_signoff.rst
+jdu_top   VSS      1.5%  8.78%                                                                 runs/07_top_signoff.rst
+========= ======== ===== ====== ======= ====================================================== =========================
+
+The 2% counts from the bumps, so any drop in the package and above the
+bumps is outside it.
+
+9 Power
+=======
+
+Power is read at the typical corner by ``make checks CHECKS_STAGE=final``,
+flat over both levels, with the activity of the workload in its load window
+and in the idle window that follows it. The idle window runs with both
+clocks running, the resets released and no job, operation or completion in
+flight. The figures by group, in mW, are below. Sequential, combinational
+and clock make up the standard cells.
+
+====== ============ ========== ============= ===== ====== ==============
+Window Time ns      Sequential Combinational Clock Macro  Standard cells
+====== ============ ========== ============= ===== ====== ==============
+load   246 to 4012  34.41      7.62          17.39 119.43 59.41
+idle   4106 to 5218 9.65       0.08          6.24  119.31 15.97
+====== ============ ========== ============= ===== ====== ==============
+
+The standard-cell power at full load and idle is summarized below, with the
+workload power that the sign-off runs of the two levels reported (run
+records 06 and 07). Idle power must be at most 15% of full load, and is
+open.
+
+=============================== ===== =================== ========================================
+Case                            mW    Share               Note
+=============================== ===== =================== ========================================
+full load                       59.41                     2600 jobs, 4945 issue words, 4802 cycles
+idle                            15.97 26.89% of full load FAIL
+workload, sign-off of jdu_slice 35.6                      runs/06_slice_signoff.rst
+workload, sign-off of jdu_top   64.3                      runs/07_top_signoff.rst
+=============================== ===== =================== ========================================
+
+The Macro group comes from the kit's Liberty of ``fakeregfile_64x64`` and
+is nearly the same in both windows. It is no figure of the memory release,
+and the IR analysis counts 1.2 mW per macro instead. The chip's power
+budget must take the memory's power from the memory release.
+
+10 SRAM set and views
+=====================
+
+10.1 Set script
+---------------
+
+Every memory is the kit's ``fakeregfile_64x64``. The withdrawn two-port
+128x64 macro must not appear anywhere. ``make sram`` runs
+``tclsh sram/build_sram_set.tcl build/sram``, which copies the kit's LEF
+and Liberty of the 64x64 macro and the project's behavioural model
+(``sram/fakeregfile_64x64.v``) into ``build/sram``, and removes the views
+of any other kit memory that an older set left there. With ``-check``, the
+script reads netlists instead and fails (exit 1) when one of them
+instantiates or names a kit macro other than ``fakeregfile_64x64``, or
+instantiates a cell that is neither a kit cell, a module of the files
+read, nor a block given with ``-allow``. Synthesis runs this check on each
+netlist it writes. The test case names the withdrawn macro and must fail:
+
+.. code-block:: text
+
+   $ tclsh sram/build_sram_set.tcl -check tests/cases/sram_128x64_instance.v
+   build_sram_set: tests/cases/sram_128x64_instance.v: instance u_macro is the kit macro fakeregfile_128x64, which the SRAM set leaves out
+   build_sram_set: 1 fault(s); the only SRAM is fakeregfile_64x64
+
+10.2 Views of the memory
+------------------------
+
+The kit has a typical timing view of the macro only, and no layout. The
+block's views carry the macro as listed below.
+
+=================== ================================= =========================================
+View                Source                            In the block's hand-off views
+=================== ================================= =========================================
+LEF                 kit, 8.36 um by 28 um, supply     abstract used for placement and routing
+                    pins on M4
+Liberty             kit, typical only (0.7 V, 25 C)   read at every corner, with its delays
+                                                      derated by 10% against 5% for the cells
+Behavioural model   ``sram/fakeregfile_64x64.v``      simulation only
+GDS                 none                              an empty cell ``fakeregfile_64x64`` in
+                                                      the GDS of both levels, which the flow
+                                                      allows for ``fakeregfile`` cells
+LVS netlist         none                              a black-box instance in both netlists
+=================== ================================= =========================================
+
+Chip integration must merge the memory's own layout and its LVS netlist
+from the memory release into the empty cell and the black box, and must
+time the block with the release's timing views of the slow and fast
+corners in place of the derated typical one.
+
+11 Hand-off views
+=================
+
+``make views`` routes both levels to their GDS if needed and then writes
+the views of each level into ``build/views/jdu_slice`` and
+``build/views/jdu_top`` (``scripts/views.mk``). The views of the top are
+listed below, and the slice has the same set.
+
+========================== ============================================================
+File                       Content
+========================== ============================================================
+jdu_top.gds                the flow's merged GDS, which holds the slices' layout, the
+                           kit's cells and empty SRAM cells
+jdu_top.lef                abstract of the block
+jdu_top_slow.lib           timing at the slow corner
+jdu_top_typ.lib            timing at the typical corner
+jdu_top_fast.lib           timing at the fast corner
+jdu_top.v                  netlist without supply pins and without taps, fillers,
+                           end caps and decaps
+jdu_top.pg.v               netlist with supply pins and every cell, for LVS
+jdu_top_nominal.spef       parasitics of the kit's single extraction corner, read by
+                           every timing corner
+jdu_top.func.sdc           constraints of function mode, every port budget written out
+jdu_top.shift.sdc          constraints of shift mode, every port budget written out
+sdc_check.rpt              comparison of both SDCs with the project's constraints
+========================== ============================================================
+
+The Liberty arcs are taken with ``scan_en`` free, so one file covers both
+modes. The SDCs refer to nothing outside themselves, and each must time the
+block within half a picosecond of the project's constraints of its mode
+(``sdc_check.rpt``). The top's netlists instantiate ``jdu_slice`` and
+``fakeregfile_64x64`` as black boxes, so they are read together with the
+slice's netlists (``build/views/jdu_slice/jdu_slice.v`` and
+``jdu_slice.pg.v``) and the memory's. ``make views-commit`` copies the LEF,
+Liberty and SDC files into ``views/``, and sign-off checks that they equal
+the built ones. ``build/views/manifest.txt`` gives the size and SHA-256 of
+the GDS, SPEF and netlists of both levels.
+
+12 What the block assumes of the chip
+=====================================
+
+The block relies on the chip for the items below.
+
+================ ==============================================================
+Item             Assumption
+================ ==============================================================
+Clocks           ``core_clk`` at 900 MHz and ``apb_pclk`` at 100 MHz,
+                 asynchronous to each other, both at 100 MHz in shift mode
+Clock arrival    ``core_clk`` at the port early by the block's insertion
+                 delay, so that the budgets of section 5 hold
+Resets           asserted at any time, for at least 4 cycles of the domain's
+                 running clock, and the engine lanes reset with the core
+Engine lanes     every issue tag returned exactly once and unchanged,
+                 completions in issue order where stage order matters
+Neighbours       front end, host and APB master on the west side, engine
+                 lanes along the south edge under their slices, tester scan
+                 and the core clock at the north edge
+Port timing      inputs driven like a ``BUFx2_ASAP7_75t_R``, outputs loaded by
+                 at most 4 fF, the outside paths within section 5
+Routing          no chip wire over the block (M1 to M9 are taken)
+Supply           0.7 V from bumps at the positions of section 8.2, with the
+                 drop above the bumps budgeted outside the block's 2%
+Memory           layout, LVS netlist and corner timing of
+                 ``fakeregfile_64x64`` from the memory release
+Scan             ``scan_en`` held at 0 in function mode and at 1 through
+                 shift, 12 chains of up to 3,211 flip-flops
+================ ==============================================================
+
+13 Items for integration to confirm
+===================================
+
+The files of the project do not settle the points below.
+
+* The package's or chip's share of the supply drop above the bumps, and
+  whether the chip's bumps can take the pattern of section 8.2.
+* The clock arrival that the chip's tree can give the ``core_clk`` port,
+  and the ``apb_pclk`` insertion at the chip, against the latencies of
+  section 3.
+* The timing of ``fakeregfile_64x64`` at the slow and fast corners from
+  the memory release, against the derated typical view.
+* The memory's own power, which replaces the Macro group of section 9.
+* What the 64.3 mW of the top's sign-off run includes beside the standard
+  cells, which run record 07 does not say.
+* All figures of the top's grid, bumps, drop and clock after the layout
+  now being built (clock gating, new grid and bump pattern), from a new run
+  of ``scripts/integration_figures.py``.
