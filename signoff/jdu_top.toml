@@ -101,3 +101,16 @@ scheme = "other"
 from   = ["u_regs.access_data[8]"]
 to     = ["scan_out"]
 reason = "the last flip-flop of the APB scan chain drives scan_out[3], which is read only in shift mode, where both clocks run at 10 ns"
+
+# Hand-off views, committed by 'make views-commit'
+[[rebuilt]]
+committed = "views/jdu_top/*.lef"
+built     = "build/views/jdu_top/*.lef"
+
+[[rebuilt]]
+committed = "views/jdu_top/*.lib"
+built     = "build/views/jdu_top/*.lib"
+
+[[rebuilt]]
+committed = "views/jdu_top/*.sdc"
+built     = "build/views/jdu_top/*.sdc"
