@@ -22,7 +22,7 @@ module jdu_lane_fifo
 
   localparam int STORE_DEPTH = LANE_FIFO_DEPTH - 1;
 
-  logic [31:0]  entries [STORE_DEPTH];
+  logic [STORE_DEPTH-1:0][31:0] entries;
   logic [1:0]   write_index;
   logic [1:0]   read_index;
   logic [1:0]   stored;
