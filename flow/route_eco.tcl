@@ -9,7 +9,10 @@
 # most of them before fill: one round left 28 of 137 and two left 5, each
 # within 4 ps of the limit. A margin of 10% on the limit left more (8), with
 # 65 ps of setup lost to the new wires. The first round also buffers the scan
-# inputs that were stitched after the ports were buffered.
+# inputs that were stitched after the ports were buffered, and takes out the
+# hold buffers that the extracted wires no longer need (flow/hold_trim.tcl):
+# on run T19 the five ends that missed setup by up to 23.7 ps carried seven
+# or eight hold buffers each on paths that held by 290 to 310 ps.
 
 # ----------------------------------------------------------------------------
 # Rounds of repair on extracted wires
@@ -20,6 +23,7 @@
 # nets they touch and trims their old wires for the detailed router.
 source [file join [file dirname [info script]] repair_modes.tcl]
 source [file join [file dirname [info script]] slice_clock.tcl]
+source [file join [file dirname [info script]] hold_trim.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 
@@ -42,6 +46,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
     if { [info exists ::env(SLICE_MASTER)] } {
       balance_slice_clocks ""
     }
+    trim_hold_buffers 80
   }
   repair_design_helper
   function_setup_repair
