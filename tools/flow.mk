@@ -108,6 +108,7 @@ else
 # netlist.
 REPAIR_MODES_TCL := $(abspath $(dir $(LAYOUT_MK))../flow/repair_modes.tcl)
 SLICE_CLOCK_TCL  := $(abspath $(dir $(LAYOUT_MK))../flow/slice_clock.tcl)
+HOLD_TRIM_TCL    := $(abspath $(dir $(LAYOUT_MK))../flow/hold_trim.tcl)
 INPUTS_DIR       := $(OBJECTS_DIR)/inputs
 
 .PHONY: layout-inputs
@@ -136,7 +137,7 @@ $(eval $(call stage_inputs,3_5_place_dp,$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PL
 $(eval $(call stage_inputs,4_1_cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(LEVEL_SDC) $(REPAIR_MODES_TCL) $(SLICE_CLOCK_TCL)))
 $(eval $(call stage_inputs,5_1_grt,$(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(GRT_SETTINGS_TCL) $(REPAIR_MODES_TCL)))
 $(eval $(call stage_inputs,5_2_route,$(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(REPAIR_MODES_TCL) \
-  $(SLICE_CLOCK_TCL)))
+  $(SLICE_CLOCK_TCL) $(if $(POST_DETAIL_ROUTE_TCL),$(HOLD_TRIM_TCL))))
 $(eval $(call stage_inputs,6_report,$(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL)))
 
 $(RESULTS_DIR)/1_1_netlist.stamp: $(INPUTS_DIR)/1_netlist.sha256 $(INPUTS_DIR)/1_design.sha256
