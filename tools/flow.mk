@@ -70,7 +70,8 @@ jdu_slice-route: jdu_slice-cts
 # The flow's GDS rule reads a phony target, so it would stream again at
 # every call. The GDS is made once for each final DEF, with fixed dates so
 # that two streams of one layout are equal.
-layout_gds = $(call layout_make,$(1)) $(call layout_results,$(1))/6_final.def final_figures && \
+layout_gds = $(call layout_make,$(1)) $(call layout_results,$(1))/6_final.def \
+  $(call layout_results,$(1))/6_final.sdc final_figures && \
   { test $(call layout_results,$(1))/6_final.gds -nt $(call layout_results,$(1))/6_final.def || \
     { $(call layout_make,$(1)) finish && \
       python3 scripts/gds_fixed_dates.py $(call layout_results,$(1))/6_final.gds; }; }
