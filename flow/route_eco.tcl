@@ -46,7 +46,9 @@ for { set round 1 } { $round <= 2 } { incr round } {
     if { [info exists ::env(SLICE_MASTER)] } {
       balance_slice_clocks ""
     }
-    trim_hold_buffers 80
+    set_case_analysis 0 [get_ports scan_en]
+    trim_hold_buffers 80 20
+    unset_case_analysis [get_ports scan_en]
   }
   repair_design_helper
   function_setup_repair
