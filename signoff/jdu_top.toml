@@ -98,7 +98,7 @@ reason = "status captured by the core on a request and held until the next one; 
 
 [[crossing]]
 scheme = "other"
-from   = ["u_regs.access_data[8]"]
+from   = ["u_regs.apb_prdata[4]"]
 to     = ["scan_out"]
 reason = "the last flip-flop of the APB scan chain drives scan_out[3], which is read only in shift mode, where both clocks run at 10 ns"
 
