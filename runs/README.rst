@@ -30,10 +30,23 @@ T13     top       final        +7.1     0      +22.4  17 tracks 0     6,713    `
 T14     top       final        +7.1     0      +22.9  17 tracks 0     6,721    ``05_routing.rst``
 S10s    slice     sign-off     +28.3    0      +11.5  n/a       0     4,214    ``06_slice_signoff.rst``
 T13s    top       sign-off     -132.3   -132.3 +10.9  n/a       0     6,713    ``07_top_signoff.rst``
+S11s    slice     sign-off     +26.8    0      +8.5   n/a       0     4,132    ``11_mutants.rst``
+S12s    slice     sign-off     +26.8    0      +8.5   n/a       0     4,132    ``08_reproducible.rst``
+T15     top       final        -21.3    -32.1  -8.8   13 tracks 0     6,229    ``12_idle_power.rst``
+T16     top       final        -272.3   -7,176 +1.6   14 tracks 0     6,613    ``12_idle_power.rst``
+T17     top       final        -50.6    -82.7  +7.8   n/a       0     6,458    ``12_idle_power.rst``
+T18     top       final        -4.9     -11.9  +10.6  n/a       0     6,887    ``12_idle_power.rst``
+T19     top       final        -23.7    -51.4  +12.1  n/a       0     6,950    ``13_cell_growth.rst``
+T20     top       final        -57.3    -59.2  +12.1  n/a       0     6,950    ``13_cell_growth.rst``
+T21     top       final        +0.8     0      +8.0   n/a       0     6,315    ``13_cell_growth.rst``
+T22     top       final        n/a      n/a    n/a    n/a       3,017 n/a      ``13_cell_growth.rst``
+T23     top       final        -94.3    -1,010 +10.6  n/a       0     6,719    ``13_cell_growth.rst``
 ======= ========= ============ ======== ====== ====== ========= ===== ======== ==========================
 
 From the clock tree on, setup is read in function mode (``scan_en`` held
 low), and from T11 on without the paths from the scan inputs, for the
 reason given in run record 05. Overflow is that of the first global route
 over the reduced capacity, with free tracks at every edge. DRC is the
-router's count. ``n/a`` marks a figure that the run did not report.
+router's count. ``n/a`` marks a figure that the run did not report. From
+T15 on, hold is the worst at the fast corner, and the top has the leaf clock
+gates of run record 12; the slice's sign-off rows give its whole runs.

@@ -9,61 +9,60 @@ state lives in four instances of the hardened partition `jdu_slice`. The
 design is built in ASAP7 for 900 MHz at the slow corner, on the 64x64
 two-port SRAM of the new memory release (24 macros).
 
-![Routed top level](doc/images/jdu_top_routed.png)
+![Floorplan of the top level](doc/images/jdu_top_floorplan.png)
 
-The picture shows the routed top, with the four slices in a row, the west
-block with the chain table and the spine along the south edge (written by
-`make images`).
+The picture shows the routed top (486.6 um by 146.1 um): the four slices in
+a row (dark blue), the west block with the eight chain table macros in two
+columns (red), the ingress (green), the APB registers (purple) and the
+completion path (orange), and the spine along the south edge with the lane
+crossbar (light blue). Grey cells are buffers and other cells outside the
+units. It is written by `make images`, with the routed pictures in
+`doc/images/`.
 
-The design is **not signed off**. Both levels are routed to GDS. The slice's
-sign-off run is open only on the mutant bar (run 06); the top's run fails
-on LVS shorts and static drop (run 07). Every miss is listed in
-`signoff/pending` and below.
+The design is **not signed off**. The slice's whole sign-off run is open
+only on the mutant bar (run S12, SIGNOFF OPEN, 28 checks pass). The top
+misses setup in the flow's final report of its last layout (run T23), and
+its whole run is listed below with its verdict. Every miss is listed in
+`signoff/pending` and under Open items.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure, with the run that made it. Run records are in `runs/`; figures from
-the sign-off command come from its report of the run named.
+The table gives each target of the specification against its measured
+figure and the run that made it. The figures come from commit COMMIT; run
+records are in `runs/`, and `runs/signoff.csv` holds the figures of the
+whole sign-off runs of both levels (`--record`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, ingress to stage-0 issue | at most 11 cycles | 10 (taken on the lane; offered at 9) | bench `latency` |
-| Slice rate | at least 1,000 ops per 1,000 cycles | 1,000 | bench `rate` |
-| Peak issue rate | at least 2,000 words per 1,000 cycles | 2,000 | bench `peak` |
-| Setup and hold, slice, all corners and modes | slack at least 0 | +28.3 ps, +11.5 ps | sign-off, run 06 |
-| Setup and hold, flat through the hierarchy | slack at least 0 | +14.8 ps (slow), +9.0 ps (fast) | `make checks`, flat timing |
-| Skew, insertion delay, flat | 100 ps, 595 ps | 76.4 ps, 566.4 ps (slow) | `make checks`, clock tree |
-| Slice size | about 24,000 cells | 24,677 placed, 26,318 routed (`QUEUE_DEPTH` 8) | runs 02, 06 |
-| Top's own size | about 15,000 cells | 32,762 synthesized, 47,499 routed (open) | runs 03, 05 |
-| Slice utilization | 52% | 55.6% routed | run 06 |
-| SLVT share | at most 25% per level | 1.0% slice, 4.3% top | `make checks` |
-| Idle standard-cell power | at most 15% of full load | 26.9% (open) | `make checks`, idle power |
-| Static IR drop, slice share | 0.5% | 0.347% | sign-off, run 06 |
-| Static IR drop, top share | 1.5% | 7.17% VDD, 8.78% VSS (open) | sign-off, run 07 |
-| Setup and hold, top, all corners and modes | slack at least 0 | passes (one scan path fixed by its budget) | sign-off, run 07 |
+| Latency, ingress to stage-0 issue | at most 11 cycles | 10 | bench `latency`, run S12 |
+| Slice rate | at least 1,000 ops per 1,000 cycles | 1,000 | bench `rate`, run S12 |
+| Peak issue rate | at least 2,000 words per 1,000 cycles | 2,000 | bench `peak`, run S12 |
+| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | runs S12, CI |
+| Mutants | 26 of 30 | slice 25 (open), top 26 | run S12, CI |
+| Setup and hold, slice, all corners and modes | slack at least 0 | +26.8 ps, +8.5 ps | sign-off, run S12 |
+| Setup and hold, top, all corners and modes | slack at least 0 | TOP_SLACK | TOP_SO |
+| Skew, insertion delay, flat | 100 ps, 595 ps | FLAT_CLOCK | `make checks`, run T23 |
+| Port-register spread, flat | 55.6 ps (5% of the period) | FLAT_SPREAD | `make checks`, run T23 |
+| Static IR drop, slice share | 0.5% | 0.435% | sign-off, run S12 |
+| Static IR drop, top share | 1.5% | TOP_IR | TOP_SO |
+| Idle standard-cell power | at most 15% of full load | IDLE_POWER | `make checks`, run T23 |
+| Slice outline | at most 9,750 um2 | 98.6 um by 98.8 um, 9,744 um2 | run S12 |
+| Top outline | at most 71,100 um2 | 486.6 um by 146.1 um, 71,077 um2 | TOP_SO |
+| Slice utilization | 52% at the floorplan, within 1 point | 51.52% (54.76% routed) | `make checks`, run S12 |
+| Slice size | about 24,000 cells | 22,303 synthesized, 25,413 placed | run S12 |
+| Top's own size | planned 28,000 synthesized (specification, section 10) | 27,997 synthesized, 46,417 routed | `make synth`, run T23 |
+| SLVT share | at most 25% per level | 0.37% slice, 8.42% top (run T19) | `make checks` |
 | Withdrawn 128x64 macro | none | none | netlist check in `make synth` |
 
-## Status
+## Open items
 
-Closed: the specification and interface, the protocol models, the RTL of
-both levels at full size (frozen), the self-checking testbench with its
-reference model (12 runs), the SRAM-set script, constraints by mode,
-synthesis, floorplan, power grid, scan, clock trees, routing and GDS of both
-levels, and the project's own checks.
+Each open item stands in `signoff/pending` with its figure and cause.
 
-Open, each listed in `signoff/pending` with its figure:
-
-- Mutants: 24 of 30 at the slice and 25 of 30 at the top, against 26. The
-  survivors change no port behaviour (storage resets, a power-only clock
-  gate term, choices the interface leaves free).
-- The top's own logic is 2.2 times its cell estimate.
-- Idle power is 26.9% of full load, against 15%.
-- The port registers read flat spread 44 ps at the slow corner.
-- The top's LVS finds four shorts: the slice drives two zero outputs from
-  one tie, which joins two top nets at each slice.
-- The top's static drop is 7.2% (VDD) and 8.8% (VSS) against its 1.5%
-  share, at the chain table macros of the west block.
+- Mutants at the slice: 25 of 30 against the bar of 26 (run S12). The five
+  survivors change no port behaviour that the interface fixes; one more
+  test, of the cycle in which a lane's busy bit falls, is not written
+  (run record 11).
+TOP_OPEN
 
 ## Using it
 
@@ -74,36 +73,51 @@ The test command, which continuous integration runs, is:
 It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants) at both levels, synthesizes both levels, places the slice,
 proves the placed slice netlist equal to its RTL, and runs the early
-sign-off of constraints and taps at both levels. Other targets:
+sign-off of constraints and taps at both levels.
+
+`make signoff` builds everything from a clean checkout (SRAM set, synthesis,
+layout of both levels, hand-off views), runs the whole sign-off of the slice
+and then of the top with `--record`, and runs the project's own checks. It
+was not timed from a clean checkout in one go; at four threads its parts
+took about 4 minutes for the slice's layout, 20 to 45 for the top's, 5 for
+the views, 40 for the slice's sign-off, an hour for the top's and 30 for the
+checks on this machine. `make ci` took 16 minutes in a clean clone. Other targets:
 
 | Target | Result |
 |---|---|
 | `make sram` | the SRAM set in `build/sram` |
 | `make synth` | netlists of both levels |
 | `make place` | both levels placed, with the floorplan check and a picture |
+| `make gds` | both levels routed to GDS, the slice's views |
+| `make views` | hand-off views of both levels in `build/views` |
+| `make checks CHECKS_STAGE=final` | the project's own checks on the routed levels |
+| `make images` | the pictures in `doc/images` |
+| `make sources` | the top's feed points under the bumps (`signoff/jdu_top.sources.toml`) |
 | `make model` | the two protocol models (outside CI) |
 | `make early` | early sign-off of both levels |
-| `make gds` | both levels routed to GDS, the slice's views |
-| `make checks CHECKS_STAGE=final` | the project's own checks on the routed levels |
 
 `build/` should be a link to a folder outside the checkout, for example
-`ln -s /var/cache/jdu/build build`.
+`ln -s /var/cache/jdu/build build`. Every layout stage uses four threads and
+is redone only when the content of its inputs changes.
 
 ## Tools
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
-the ASAP7 platform, OpenROAD, Verilator, tclsh, Python 3, and rumur for the
-protocol models. Synthesis, place and route, simulation and equivalence
-checking are run by the team's tools; `tools/README.rst` names them, gives
-their versions and says which runs each step.
+the ASAP7 platform, OpenROAD and OpenSTA, KLayout with its Python module
+(`$PYTHON_EXE`), Verilator, tclsh, Python 3, and rumur for the protocol
+models. Synthesis, place and route, simulation and equivalence checking are
+run by the team's tools; `tools/README.rst` names them, gives their versions
+and says which runs each step. Only a SIGNOFF PASS of the sign-off command
+signs a level off.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| `doc/spec.rst` | the specification: rebank, units, pipeline, latency |
+| `doc/spec.rst` | the specification: rebank, units, pipeline, latency, clocking, floorplan, sizes |
 | `doc/interface.rst` | ports, word formats, operation, ordering, resets, registers |
-| `doc/integration.rst` | what the chip must provide |
+| `doc/integration.rst` | what chip integration works from: outline, pins, clocks, resets, budgets, scan, supply, views |
 | `doc/design_review.rst` | review findings with their fixes and tests |
 | `model/README.rst` | the protocol models |
 | `runs/` | the run table and the records of runs that decided something |
+| `views/` | the small hand-off views (LEF, Liberty, SDC), made by `make views-commit` |
