@@ -504,7 +504,10 @@ assertions after four cycles of reset (``5f31dc6``). Two changes were then
 made in the RTL itself rather than as ECOs, because both change the
 architecture: the leaf clock gates of section 8, which idle power needed,
 and the completion FIFO depth of finding V1. The RTL is frozen again at ``0e51ac9``, with the outlines
-unchanged. From there on a change of function is an ECO: the frozen RTL and
+unchanged. The lane FIFO, link and result FIFO words were later declared as
+packed arrays, which changes no function and no cell count, because
+sign-off's RTL reader took the unpacked arrays, written word by word under
+gated clocks, for memories that it could not map. From there on a change of function is an ECO: the frozen RTL and
 scripts stay as they are, the change is a patch that is applied to a copy,
 and the ECO has a sign-off configuration of its own with the same limits and
 a ``[frozen]`` table. The outlines, now goals of the specification's limits,

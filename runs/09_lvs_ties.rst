@@ -31,4 +31,12 @@ parent would have found.
 2 Result
 ========
 
-TOP_RESULT
+Both levels were routed again with a tie for each constant output. The
+check passes on both routed netlists (run T23 and run S12), and sign-off's
+LVS passes at both levels, with no short: the slice in its whole run S12
+(7 of 7 items) and the top in its whole run T23s (7 of 7 items).
+
+.. code-block:: text
+
+   PASS port drivers: every output port has a net of its own
+   PASS  lvs          7 of 7 items passed, 1006 s

@@ -42,11 +42,11 @@ Level     First pass   Old testbench,   New testbench   Bar
                        gated RTL
 ========= ============ ================ =============== ====
 slice     24 of 30     24 of 30         25 of 30        26
-top       25 of 30     25 of 30         TOP_MUTANTS     26
+top       25 of 30     25 of 30         26 of 30        26
 ========= ============ ================ =============== ====
 
 The slice figure is from its whole sign-off run S12, the top's from its
-whole run TOP_RUN. The new ``latency`` checks catch the slice's lane choice
+whole run T23s and the clean-clone CI run. The new ``latency`` checks catch the slice's lane choice
 reset (8), the top's free-map group priority (12) and the top's lane choice
 in an idle slice (100).
 

@@ -44,14 +44,38 @@ pins get buffers after the tree and again on extracted wires until the
 slices' registers meet the top's mean arrival.
 
 =============================== =========== =========== ===========
-Figure (slow corner, flat)      T17         T18         TOP_RUN
+Figure (slow corner, flat)      T17         T18         T23
 =============================== =========== =========== ===========
-Insertion delay                 633.5 ps    540.1 ps    TOP_INS
-Skew                            122.7 ps    97.8 ps     TOP_SKEW
-Port-register spread            65.6 ps     50.4 ps     TOP_SPREAD
+Insertion delay                 633.5 ps    540.1 ps    537.7 ps
+Skew                            122.7 ps    97.8 ps     58.3 ps
+Port-register spread            65.6 ps     50.4 ps     35.7 ps
 =============================== =========== =========== ===========
 
 3 Idle power
 ============
 
-TOP_IDLE
+The idle check (``make checks CHECKS_STAGE=final``) runs the workload on the
+routed netlists of both levels and reads the power of each window at the
+typical corner. On run T23 the idle window draws 4.82 mW against 50.26 mW at
+full load, 9.59%, from 15.97 mW against 59.41 mW (26.9%) in the first pass.
+
+.. code-block:: text
+
+   FIGURE load_power_mw 50.2607
+   FIGURE idle_power_mw 4.8219
+   FIGURE idle_power_pct 9.59
+   PASS idle power: 9.59% of full load (at most 15%)
+
+At the typical and fast corners the flat skew is 67.7 and 76.3 ps, the
+insertion delay 416.4 and 352.4 ps, and the port spread 39.5 and 42.7 ps.
+The scan shift simulation (12 top chains, 33,594 flip-flops; 2 slice
+chains, 6,386) and the four-state reset check pass on run T23's netlists,
+and sign-off's equivalence, RTL and crossings checks pass on its top
+(run T23s) and slice (run S12).
+
+4 Open
+======
+
+Read flat at the slow corner, the enables of the 406 clock gates miss setup
+by 35.0 ps (``make checks``, run T23), so the gating's timing at its early
+edge is not closed at the top.
