@@ -9,6 +9,7 @@ checks of the final stage, the run records and the sign-off settings.
 """
 
 import importlib.util
+import json
 import re
 import statistics
 import sys
@@ -367,13 +368,12 @@ def clocks(top, slice_):
           rows)
 
     rows = []
-    for record, level in (("runs/06_slice_signoff.rst", "jdu_slice"), ("runs/07_top_signoff.rst", "jdu_top")):
-        text = read(record)
-        latency = find(r"^Clock latency, skew\s+([\d.]+) ps, ([\d.]+) ps", text, record)
-        spread = find(r"^Port registers' spread\s+([\d.]+) ps", text, record)
-        rows.append([level, latency.group(1), latency.group(2), spread.group(1), record])
+    for level in ("jdu_slice", "jdu_top"):
+        figures = signoff_figures(level)
+        rows.append([level, f"{figures['clock_latency_ns'] * 1000:.1f}", f"{figures['clock_skew_ns'] * 1000:.1f}",
+                     f"{figures['port_skew_ns'] * 1000:.1f}", SIGNOFF_RUNS[level]])
     table("Register clock latency at the slow corner, sign-off runs of each level",
-          ["Level", "Latency ps", "Skew ps", "Port spread ps", "Record"], rows)
+          ["Level", "Latency ps", "Skew ps", "Port spread ps", "Run"], rows)
 
     rows = []
     for level, design, port in (("jdu_top", top, "core_clk"), ("jdu_top", top, "apb_pclk"),
@@ -412,6 +412,19 @@ def clocks(top, slice_):
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
+# Whole sign-off runs whose reports the tables read
+SIGNOFF_RUNS = {"jdu_slice": "S12", "jdu_top": "T23s"}
+
+
+def signoff_figures(level):
+    name = f"build/signoff/{level}/report.json"
+    try:
+        figures = json.loads(read(name))["figures"]
+    except (ValueError, KeyError) as error:
+        raise Missing(f"{name}: {error}") from None
+    return figures
+
+
 def power():
     rows = []
     totals = {}
@@ -444,9 +457,9 @@ def power():
     rows = [["full load", f"{load:.2f}", "", run],
             ["idle", f"{idle:.2f}", f"{share:.2f}% of full load", verdict]]
 
-    for record, level in (("runs/06_slice_signoff.rst", "jdu_slice"), ("runs/07_top_signoff.rst", "jdu_top")):
-        value = find(r"^Power \(workload\)\s+([\d.]+) mW", read(record), record).group(1)
-        rows.append([f"workload, sign-off of {level}", value, "", record])
+    for level in ("jdu_slice", "jdu_top"):
+        value = signoff_figures(level)["power_mw"]
+        rows.append([f"workload, sign-off of {level}", f"{value:.1f}", "", f"run {SIGNOFF_RUNS[level]}"])
     table("Standard-cell power in mW (make checks CHECKS_STAGE=final, and the sign-off runs)",
           ["Case", "mW", "Share", "Note"], rows)
 
@@ -464,20 +477,11 @@ def ir_drop(top):
             raise Missing(f"signoff/{level}.limits.toml: no ir_drop_pct or macro_mw")
         limits[level] = (share, macro)
 
-    record = "runs/06_slice_signoff.rst"
-    slice_drop = find(r"^Static drop\s+([\d.]+)% \(([\d.]+) mV\)", read(record), record)
-    text = read("runs/07_top_signoff.rst")
-    top_drop = find(r"^Static drop VDD, VSS\s+([\d.]+)%, ([\d.]+)%", text, "runs/07_top_signoff.rst")
-    peak = find(r"fail drop/VDD: ([\d.]+) % \(at most [\d.]+\), ([\d.]+) mV at\s+(\S+) \(([\d.]+), ([\d.]+)\)",
-                text, "runs/07_top_signoff.rst")
-    rows = [
-        ["jdu_slice", "VDD, VSS", f"{limits['jdu_slice'][0]}%", f"{slice_drop.group(1)}%",
-         f"{slice_drop.group(2)} mV", "", record],
-        ["jdu_top", "VDD", f"{limits['jdu_top'][0]}%", f"{top_drop.group(1)}%", f"{peak.group(2)} mV",
-         f"{peak.group(3)} ({peak.group(4)}, {peak.group(5)})", "runs/07_top_signoff.rst"],
-        ["jdu_top", "VSS", f"{limits['jdu_top'][0]}%", f"{top_drop.group(2)}%", "", "",
-         "runs/07_top_signoff.rst"],
-    ]
+    rows = []
+    for level in ("jdu_slice", "jdu_top"):
+        figures = signoff_figures(level)
+        rows.append([level, "VDD, VSS", f"{limits[level][0]}%", f"{figures['ir_drop_pct']:.3f}%",
+                     f"{figures['ir_drop_mv']:.1f} mV", "", f"run {SIGNOFF_RUNS[level]}"])
     table(f"Static IR drop, sign-off runs of each level; every macro counts as "
           f"{limits['jdu_top'][1]} mW", ["Level", "Rail", "Share", "Drop", "Drop mV", "Peak at", "Record"], rows)
 
