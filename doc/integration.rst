@@ -19,11 +19,9 @@ idle power and the spread of the port registers' clock at the slow corner
 Every table of figures below was printed by
 ``python3 scripts/integration_figures.py`` from the routed databases, the
 checks of ``make checks CHECKS_STAGE=final``, the run records and the
-sign-off settings. The script stops with an error when a source is missing
-or cannot be read. The supply grid in ``flow/top_pdn.tcl`` and the bump
-pattern in ``scripts/bump_sources.py`` are newer than the routed top the
-figures come from, so the tables must be printed again and copied here once
-both levels have been routed again.
+sign-off settings and the reports of the whole sign-off runs. The script
+stops with an error when a source is missing or cannot be read. The figures
+are those of the slice's run S12 and the top's run T23 (sign-off run T23s).
 
 1 Outline
 =========
@@ -264,9 +262,9 @@ typical 346.1       405.2     59.1    29.5           33,638     7,430
 fast    261.9       314.2     52.2    27.7           33,638     7,430
 ======= =========== ========= ======= ============== ========== =============
 
-The sign-off runs of each level read the register clock latency at the slow
-corner as below (run records 06 and 07). The top's registers are balanced
-against the slices' own latency.
+The whole sign-off runs of each level read the register clock latency at the
+slow corner as below (runs S12 and T23s). The slices' clock pins are
+balanced so that their registers meet the top's mean arrival.
 
 ========= ========== ======= ============== =========================
 Level     Latency ps Skew ps Port spread ps Record
@@ -440,17 +438,15 @@ The slice has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and
 M5 straps of 0.216 um over its SRAMs. Its supply pins are its M6 straps,
 which meet the top's M7 straps. The top adds M5 and M6 straps outside the
 slices, M7 straps over the whole die, and an M8 and M9 mesh whose M9
-straps are the block's supply pins. The grid now in ``flow/top_pdn.tcl``
-sets M8 and M9 to 1.5 um straps at a 5 um pitch, which divides the 50 um
-bump pitch, and gives each chain table macro its own M5, M6 and M7 straps
-down to its M4 supply pins. The routed top of section 2.3 and of run record
-07 was built on the earlier grid (M9 at a 21.6 um pitch).
+straps are the block's supply pins. M8 and M9 are 1.5 um straps at a 5 um
+pitch, which divides the 50 um bump pitch, and each chain table macro has
+its own M5, M6 and M7 straps down to its M4 supply pins.
 
 8.2 Bumps
 ---------
 
-The bump pattern is that of the present ``scripts/bump_sources.py``. The
-bumps stand in columns 50 um apart, the first at x = 9 um, and VDD and VSS
+The bump pattern is the chip's, and ``scripts/bump_sources.py`` writes it.
+The bumps stand in columns 50 um apart, the first at x = 9 um, and VDD and VSS
 alternate down each column every 25 um from y = 13 um, VDD first, so each
 rail has a 50 um grid. A bump is a 16 um pad, and it feeds every M9 strap
 of its own rail that lies wholly under the pad, at the pad's centre line
@@ -465,10 +461,9 @@ VSS  30    10      9 to 459    3    38, 88, 138
 ==== ===== ======= =========== ==== ===========
 
 The feed points in ``signoff/jdu_top.sources.toml``, which the top's
-sign-off reads, were written by the earlier pattern, so few of them lie
-under a pad of the present one, as the count below shows. The file must be
-written again by ``scripts/bump_sources.py`` from the next routed top
-before sign-off.
+sign-off reads, are written by ``make sources`` from the routed top, three
+on each M9 strap of the bump's rail under its pad, as the count below
+shows.
 
 ==== ===== ====== ===========
 Rail Layer Points Under a pad
@@ -485,9 +480,9 @@ M9, at these positions.
 
 The static drop may reach 2% on each rail from the bumps to the cells. The
 slice takes 0.5% of it and the top 1.5%, and every macro counts as 1.2 mW.
-The percentages are of 0.7 V (50.2 mV is 7.17%). The sign-off runs of the
-two levels (run records 06 and 07) found the drop below. The top fails, at
-chain table bank 0 in the north-west corner of the west block (open).
+The percentages are of 0.7 V. The whole sign-off runs of the two levels
+(runs S12 and T23s) found the drop below, with the feed points of the bump
+pattern of section 8.2.
 
 ========= ======== ===== ====== ======= ====================================================== =========================
 Level     Rail     Share Drop   Drop mV Peak at                                                Record
@@ -518,9 +513,8 @@ idle   4106 to 5218 9.65       0.08          6.24  119.31 15.97
 ====== ============ ========== ============= ===== ====== ==============
 
 The standard-cell power at full load and idle is summarized below, with the
-workload power that the sign-off runs of the two levels reported (run
-records 06 and 07). Idle power must be at most 15% of full load, and is
-open.
+workload power that the whole sign-off runs of the two levels reported
+(runs S12 and T23s). Idle power must be at most 15% of full load.
 
 =============================== ===== =================== ========================================
 Case                            mW    Share               Note
@@ -666,8 +660,5 @@ The files of the project do not settle the points below.
 * The timing of ``fakeregfile_64x64`` at the slow and fast corners from
   the memory release, against the derated typical view.
 * The memory's own power, which replaces the Macro group of section 9.
-* What the 64.3 mW of the top's sign-off run includes beside the standard
-  cells, which run record 07 does not say.
-* All figures of the top's grid, bumps, drop and clock after the layout
-  now being built (clock gating, new grid and bump pattern), from a new run
-  of ``scripts/integration_figures.py``.
+* What the workload power of the top's sign-off run includes beside the
+  standard cells, which its report does not split.

@@ -40,14 +40,14 @@ whole sign-off runs of both levels (`--record`).
 | Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | runs S12, CI |
 | Mutants | 26 of 30 | slice 25 (open), top 26 | run S12, CI |
 | Setup and hold, slice, all corners and modes | slack at least 0 | +26.8 ps, +8.5 ps | sign-off, run S12 |
-| Setup and hold, top, all corners and modes | slack at least 0 | TOP_SLACK | TOP_SO |
-| Skew, insertion delay, flat | 100 ps, 595 ps | FLAT_CLOCK | `make checks`, run T23 |
-| Port-register spread, flat | 55.6 ps (5% of the period) | FLAT_SPREAD | `make checks`, run T23 |
+| Setup and hold, top, all corners and modes | slack at least 0 | setup -58.0 ps on 12 ends (open), hold passes | sign-off, run T23s |
+| Skew, insertion delay, flat | 100 ps, 595 ps | 58.3 ps, 537.7 ps (slow) | `make checks`, run T23 |
+| Port-register spread, flat | 55.6 ps (5% of the period) | 35.7 ps slow, 39.5 typical, 42.7 fast | `make checks`, run T23 |
 | Static IR drop, slice share | 0.5% | 0.435% | sign-off, run S12 |
-| Static IR drop, top share | 1.5% | TOP_IR | TOP_SO |
-| Idle standard-cell power | at most 15% of full load | IDLE_POWER | `make checks`, run T23 |
+| Static IR drop, top share | 1.5% | TOP_IR | sign-off, run T23s |
+| Idle standard-cell power | at most 15% of full load | 9.59% (4.82 mW against 50.26 mW) | `make checks`, run T23 |
 | Slice outline | at most 9,750 um2 | 98.6 um by 98.8 um, 9,744 um2 | run S12 |
-| Top outline | at most 71,100 um2 | 486.6 um by 146.1 um, 71,077 um2 | TOP_SO |
+| Top outline | at most 71,100 um2 | 486.6 um by 146.1 um, 71,077 um2 | sign-off, run T23s |
 | Slice utilization | 52% at the floorplan, within 1 point | 51.52% (54.76% routed) | `make checks`, run S12 |
 | Slice size | about 24,000 cells | 22,303 synthesized, 25,413 placed | run S12 |
 | Top's own size | planned 28,000 synthesized (specification, section 10) | 27,997 synthesized, 46,417 routed | `make synth`, run T23 |
@@ -62,7 +62,18 @@ Each open item stands in `signoff/pending` with its figure and cause.
   survivors change no port behaviour that the interface fixes; one more
   test, of the cycle in which a lane's busy bit falls, is not written
   (run record 11).
-TOP_OPEN
+- The top misses setup at the slow corner by 58.0 ps on 12 of 17,574
+  endpoints at sign-off (run T23s), and by 126.2 ps read flat through the
+  hierarchy; the worst path is a lane grant into a slice's head register.
+  On the netlist before the FIFO words were packed, the same flow met setup
+  by 0.8 ps (run T21), but that netlist could not be signed off, because the
+  RTL check read its unpacked FIFO words as memories (run records 12, 13).
+- 77 pins of the top are over the slew limit (worst 621 ps against 320 ps),
+  and `scan_out[3]` has no port buffer, because the scan stitcher joined the
+  port to a flip-flop that also drives logic (run T23s).
+- The enables of the clock gates miss setup by 35.0 ps at the slow corner,
+  read flat (`make checks`, run T23).
+- Release 1.0 is not made: neither level gives SIGNOFF PASS.
 
 ## Using it
 
