@@ -44,13 +44,15 @@ First pass (old grid, 171 feed points)          7.17%   8.78%   sign-off, run 07
 New grid, old bump pattern (estimate)           1.01%   2.23%   estimate
 New grid and bump pattern (estimate)            0.79%   0.61%   estimate
 New grid and bump pattern, scratch routed top   0.795%  0.621%  sign-off ``ir``
-Final top                                       TOP_VDD TOP_VSS TOP_RUN
+Final top, whole sign-off                       1.09%   1.14%   run T23s
 =============================================== ======= ======= =================
 
 The grid alone was not enough: the bump pattern had to stand over the macro
 columns too. The worst points moved from the macros to the SRAM clock
 buffers beside the west column. The slice keeps its own 0.435% (run S12)
-against its 0.5%.
+against its 0.5%. On the final top, with its own placement and the feed
+points under the new pattern (270 a rail), sign-off reads 7.65 mV on VDD and
+8.01 mV on VSS, under the 10.5 mV of the top's share.
 
 The maps below show the cell-level (M1) drop on VSS before and after, on one
 colour scale each; the macro columns show blank.
@@ -63,4 +65,4 @@ colour scale each; the macro columns show blank.
 
 The flow's own KLayout deck flags every M7 to M8 supply via under its rule
 that a V7 cut be as wide as M8 (469 markers in the west block against 147
-before). Sign-off's DRC judges the final GDS (TOP_DRC).
+before). Sign-off's DRC judges the final GDS in the top's whole run T23s.

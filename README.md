@@ -44,7 +44,7 @@ whole sign-off runs of both levels (`--record`).
 | Skew, insertion delay, flat | 100 ps, 595 ps | 58.3 ps, 537.7 ps (slow) | `make checks`, run T23 |
 | Port-register spread, flat | 55.6 ps (5% of the period) | 35.7 ps slow, 39.5 typical, 42.7 fast | `make checks`, run T23 |
 | Static IR drop, slice share | 0.5% | 0.435% | sign-off, run S12 |
-| Static IR drop, top share | 1.5% | TOP_IR | sign-off, run T23s |
+| Static IR drop, top share | 1.5% | 1.09% VDD, 1.14% VSS (7.65 and 8.01 mV) | sign-off, run T23s |
 | Idle standard-cell power | at most 15% of full load | 9.59% (4.82 mW against 50.26 mW) | `make checks`, run T23 |
 | Slice outline | at most 9,750 um2 | 98.6 um by 98.8 um, 9,744 um2 | run S12 |
 | Top outline | at most 71,100 um2 | 486.6 um by 146.1 um, 71,077 um2 | sign-off, run T23s |
