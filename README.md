@@ -28,7 +28,7 @@ its whole run is listed below with its verdict. Every miss is listed in
 ## Targets and results
 
 The table gives each target of the specification against its measured
-figure and the run that made it. The figures come from commit COMMIT; run
+figure and the run that made it. The figures come from commit `dea3331`; run
 records are in `runs/`, and `runs/signoff.csv` holds the figures of the
 whole sign-off runs of both levels (`--record`).
 
