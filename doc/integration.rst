@@ -75,11 +75,11 @@ edge.
 =============== ==== ===== ===== ======= =======
 Interface       Pins Edge  Layer From um To um
 =============== ==== ===== ===== ======= =======
-core clock      1    north M5    277.596 277.596
+core clock      1    north M5    277.26  277.26
 APB clock       1    west  M6    141.776 141.776
 core reset      1    west  M6    140.496 140.496
 APB reset       1    west  M6    141.136 141.136
-scan            25   north M5    12.204  385.356
+scan            25   north M5    11.436  385.356
 ingress         98   west  M6    4.176   66.256
 lane issue      544  south M5    61.98   472.716
 lane completion 544  south M5    73.404  484.14
@@ -126,28 +126,28 @@ block's SRAM columns.
 ============ ===== =======
 Port         Layer x um
 ============ ===== =======
-scan_in[0]   M5    12.204
-scan_in[1]   M5    17.484
-scan_in[2]   M5    22.764
-scan_in[3]   M5    28.044
-scan_in[4]   M5    33.324
-scan_in[5]   M5    38.604
-scan_out[4]  M5    43.884
-scan_out[5]  M5    49.164
+scan_in[0]   M5    11.436
+scan_in[1]   M5    14.94
+scan_in[2]   M5    18.444
+scan_in[3]   M5    21.948
+scan_in[4]   M5    25.452
+scan_in[5]   M5    28.956
+scan_out[0]  M5    32.46
+scan_out[1]  M5    35.964
+scan_out[2]  M5    39.468
+scan_out[3]  M5    42.972
+scan_out[4]  M5    46.476
+scan_out[5]  M5    49.98
 scan_in[6]   M5    160.716
 scan_in[7]   M5    163.164
 scan_out[6]  M5    165.612
 scan_out[7]  M5    168.06
-scan_in[8]   M5    268.524
-scan_in[9]   M5    269.532
-scan_out[0]  M5    270.54
-scan_out[1]  M5    271.548
-scan_out[2]  M5    272.556
-scan_out[3]  M5    273.564
-scan_out[8]  M5    274.572
-scan_out[9]  M5    275.58
-scan_en      M5    276.588
-core_clk     M5    277.596
+scan_in[8]   M5    268.86
+scan_in[9]   M5    270.54
+scan_out[8]  M5    272.22
+scan_out[9]  M5    273.9
+scan_en      M5    275.58
+core_clk     M5    277.26
 scan_in[10]  M5    378.012
 scan_in[11]  M5    380.46
 scan_out[10] M5    382.908
@@ -212,8 +212,8 @@ east-west ones, in the level's own frame.
 ========= ==== ===== ====== =========== ======== ======== ===============
 Level     Rail Layer Straps Direction   Width um Pitch um Positions um
 ========= ==== ===== ====== =========== ======== ======== ===============
-jdu_top   VDD  M9    23     north-south 1.6      21.6     8.28 to 483.48
-jdu_top   VSS  M9    23     north-south 1.6      21.6     5.08 to 480.28
+jdu_top   VDD  M9    97     north-south 1.5      5        4.5 to 484.5
+jdu_top   VSS  M9    97     north-south 1.5      5        2 to 482
 jdu_slice VDD  M6    18     east-west   0.416    5.4      2.105 to 93.905
 jdu_slice VSS  M6    18     east-west   0.416    5.4      1.593 to 93.393
 ========= ==== ===== ====== =========== ======== ======== ===============
@@ -238,13 +238,13 @@ channel has no rows, so the port's net runs about 100 um down the channel
 to the root buffer (``BUFx16f_ASAP7_75t_R``) in the spine, and the tree
 feeds the slices' clock pins and the top's register groups from there.
 
-========= ======== ===== ===== ======= =======
-Level     Port     Edge  Layer x um    y um
-========= ======== ===== ===== ======= =======
-jdu_top   core_clk north M5    277.596 146.028
-jdu_top   apb_pclk west  M6    0.035   141.776
-jdu_slice core_clk south M5    58.284  0.042
-========= ======== ===== ===== ======= =======
+========= ======== ===== ===== ====== =======
+Level     Port     Edge  Layer x um   y um
+========= ======== ===== ===== ====== =======
+jdu_top   core_clk north M5    277.26 146.028
+jdu_top   apb_pclk west  M6    0.035  141.776
+jdu_slice core_clk south M5    58.284 0.042
+========= ======== ===== ===== ====== =======
 
 The arrival of ``core_clk`` at every register clock pin of both levels,
 read flat through the hierarchy by ``make checks CHECKS_STAGE=final``, is
@@ -257,21 +257,24 @@ of 30 ps. The slow corner misses the last (open).
 ======= =========== ========= ======= ============== ========== =============
 Corner  Earliest ps Latest ps Skew ps Port spread ps Clock pins On port paths
 ======= =========== ========= ======= ============== ========== =============
-slow    490.0       566.4     76.4    44.0           33,638     7,430
-typical 346.1       405.2     59.1    29.5           33,638     7,430
-fast    261.9       314.2     52.2    27.7           33,638     7,430
+slow    479.5       537.7     58.3    35.7           33,495     7,494
+typical 348.7       416.4     67.7    39.5           33,495     7,494
+fast    276.1       352.4     76.3    42.7           33,495     7,494
 ======= =========== ========= ======= ============== ========== =============
 
 The whole sign-off runs of each level read the register clock latency at the
 slow corner as below (runs S12 and T23s). The slices' clock pins are
-balanced so that their registers meet the top's mean arrival.
+balanced so that their registers meet the top's mean arrival. The top's
+whole run T23s had not written its report when these tables were printed,
+so its latency and workload power are not given here; the flat figures
+above cover both levels.
 
-========= ========== ======= ============== =========================
-Level     Latency ps Skew ps Port spread ps Record
-========= ========== ======= ============== =========================
-jdu_slice 286        39      34             runs/06_slice_signoff.rst
-jdu_top   555        45      24.4           runs/07_top_signoff.rst
-========= ========== ======= ============== =========================
+========= ========== ======= ============== ===========
+Level     Latency ps Skew ps Port spread ps Run
+========= ========== ======= ============== ===========
+jdu_slice 252.5      27.7    19.0           S12
+jdu_top   n/a        n/a     n/a            T23s
+========= ========== ======= ============== ===========
 
 The hand-off Liberty written by ``make views`` gives the clock tree path
 from each clock port to the registers, as below for an ideal input edge.
@@ -279,9 +282,9 @@ from each clock port to the registers, as below for an ideal input edge.
 ========= ======== ========== ========== ==========
 Level     Port     Slow       Typical    Fast
 ========= ======== ========== ========== ==========
-jdu_top   core_clk 418 to 536 304 to 394 236 to 313
-jdu_top   apb_pclk 67 to 81   48 to 56   37 to 43
-jdu_slice core_clk 262 to 347 185 to 241 142 to 184
+jdu_top   core_clk 410 to 531 307 to 415 249 to 362
+jdu_top   apb_pclk 42 to 49   34 to 39   29 to 33
+jdu_slice core_clk 226 to 293 159 to 204 120 to 154
 ========= ======== ========== ========== ==========
 
 The port budgets of section 5 count from the mean clock arrival at the
@@ -407,20 +410,20 @@ its pattern complemented at ``scan_out``.
 ========= ===== ================ ====== ========= ================= =====
 Level     Chain Flip-flops of    Length Inverting In / out x um     Shift
 ========= ===== ================ ====== ========= ================= =====
-jdu_top   0     jdu_top          2,648  no        12.204 / 270.54   PASS
-jdu_top   1     jdu_top          2,648  no        17.484 / 271.548  PASS
-jdu_top   2     jdu_top          2,646  no        22.764 / 272.556  PASS
-jdu_top   3     jdu_top          107    yes       28.044 / 273.564  PASS
-jdu_top   4     u_slice0 chain 0 3,211  yes       33.324 / 43.884   PASS
-jdu_top   5     u_slice0 chain 1 3,211  yes       38.604 / 49.164   PASS
-jdu_top   6     u_slice1 chain 0 3,211  yes       160.716 / 165.612 PASS
-jdu_top   7     u_slice1 chain 1 3,211  yes       163.164 / 168.06  PASS
-jdu_top   8     u_slice2 chain 0 3,211  yes       268.524 / 274.572 PASS
-jdu_top   9     u_slice2 chain 1 3,211  yes       269.532 / 275.58  PASS
-jdu_top   10    u_slice3 chain 0 3,211  yes       378.012 / 382.908 PASS
-jdu_top   11    u_slice3 chain 1 3,211  yes       380.46 / 385.356  PASS
-jdu_slice 0     jdu_slice        3,211  yes                         PASS
-jdu_slice 1     jdu_slice        3,211  yes                         PASS
+jdu_top   0     jdu_top          2,648  no        11.436 / 32.46    PASS
+jdu_top   1     jdu_top          2,648  no        14.94 / 35.964    PASS
+jdu_top   2     jdu_top          2,647  yes       18.444 / 39.468   PASS
+jdu_top   3     jdu_top          107    yes       21.948 / 42.972   PASS
+jdu_top   4     u_slice0 chain 0 3,193  yes       25.452 / 46.476   PASS
+jdu_top   5     u_slice0 chain 1 3,193  yes       28.956 / 49.98    PASS
+jdu_top   6     u_slice1 chain 0 3,193  yes       160.716 / 165.612 PASS
+jdu_top   7     u_slice1 chain 1 3,193  yes       163.164 / 168.06  PASS
+jdu_top   8     u_slice2 chain 0 3,193  yes       268.86 / 272.22   PASS
+jdu_top   9     u_slice2 chain 1 3,193  yes       270.54 / 273.9    PASS
+jdu_top   10    u_slice3 chain 0 3,193  yes       378.012 / 382.908 PASS
+jdu_top   11    u_slice3 chain 1 3,193  yes       380.46 / 385.356  PASS
+jdu_slice 0     jdu_slice        3,193  yes                         PASS
+jdu_slice 1     jdu_slice        3,193  yes                         PASS
 ========= ===== ================ ====== ========= ================= =====
 
 The top's 12 chains hold 33,737 flip-flops. The longest chain sets the
@@ -468,8 +471,8 @@ shows.
 ==== ===== ====== ===========
 Rail Layer Points Under a pad
 ==== ===== ====== ===========
-VDD  M9    90     3
-VSS  M9    81     9
+VDD  M9    270    270
+VSS  M9    270    270
 ==== ===== ====== ===========
 
 The chip must place its bumps, or its own grid's feeds onto the block's
@@ -484,13 +487,13 @@ The percentages are of 0.7 V. The whole sign-off runs of the two levels
 (runs S12 and T23s) found the drop below, with the feed points of the bump
 pattern of section 8.2.
 
-========= ======== ===== ====== ======= ====================================================== =========================
-Level     Rail     Share Drop   Drop mV Peak at                                                Record
-========= ======== ===== ====== ======= ====================================================== =========================
-jdu_slice VDD, VSS 0.5%  0.347% 2.4 mV                                                         runs/06_slice_signoff.rst
-jdu_top   VDD      1.5%  7.17%  50.2 mV u_chain_table.g_bank[0].u_sram.u_macro (5.26, 130.848) runs/07_top_signoff.rst
-jdu_top   VSS      1.5%  8.78%                                                                 runs/07_top_signoff.rst
-========= ======== ===== ====== ======= ====================================================== =========================
+========= ======== ===== ====== ======= ==========
+Level     Rail     Share Drop   Drop mV Run
+========= ======== ===== ====== ======= ==========
+jdu_slice VDD, VSS 0.5%  0.435% 3.0 mV  S12
+jdu_top   VDD      1.5%  1.09%  7.65 mV T23s
+jdu_top   VSS      1.5%  1.14%  8.01 mV T23s
+========= ======== ===== ====== ======= ==========
 
 The 2% counts from the bumps, so any drop in the package and above the
 bumps is outside it.
@@ -508,22 +511,23 @@ and clock make up the standard cells.
 ====== ============ ========== ============= ===== ====== ==============
 Window Time ns      Sequential Combinational Clock Macro  Standard cells
 ====== ============ ========== ============= ===== ====== ==============
-load   246 to 4012  34.41      7.62          17.39 119.43 59.41
-idle   4106 to 5218 9.65       0.08          6.24  119.31 15.97
+load   246 to 4012  27.10      8.09          15.07 119.43 50.26
+idle   4106 to 5218 0.39       0.12          4.32  119.31 4.82
 ====== ============ ========== ============= ===== ====== ==============
 
 The standard-cell power at full load and idle is summarized below, with the
 workload power that the whole sign-off runs of the two levels reported
-(runs S12 and T23s). Idle power must be at most 15% of full load.
+(runs S12 and T23s). Idle power must be at most 15% of full load, and is
+9.59% of it on run T23.
 
-=============================== ===== =================== ========================================
-Case                            mW    Share               Note
-=============================== ===== =================== ========================================
-full load                       59.41                     2600 jobs, 4945 issue words, 4802 cycles
-idle                            15.97 26.89% of full load FAIL
-workload, sign-off of jdu_slice 35.6                      runs/06_slice_signoff.rst
-workload, sign-off of jdu_top   64.3                      runs/07_top_signoff.rst
-=============================== ===== =================== ========================================
+=============================== ===== ================== ========================================
+Case                            mW    Share              Note
+=============================== ===== ================== ========================================
+full load                       50.26                    2600 jobs, 4945 issue words, 4802 cycles
+idle                            4.82  9.59% of full load PASS
+workload, sign-off of jdu_slice 34.3                     run S12
+workload, sign-off of jdu_top   n/a                      run T23s
+=============================== ===== ================== ========================================
 
 The Macro group comes from the kit's Liberty of ``fakeregfile_64x64`` and
 is nearly the same in both windows. It is no figure of the memory release,
