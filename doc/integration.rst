@@ -264,16 +264,13 @@ fast    276.1       352.4     76.3    42.7           33,495     7,494
 
 The whole sign-off runs of each level read the register clock latency at the
 slow corner as below (runs S12 and T23s). The slices' clock pins are
-balanced so that their registers meet the top's mean arrival. The top's
-whole run T23s had not written its report when these tables were printed,
-so its latency and workload power are not given here; the flat figures
-above cover both levels.
+balanced so that their registers meet the top's mean arrival.
 
 ========= ========== ======= ============== ===========
 Level     Latency ps Skew ps Port spread ps Run
 ========= ========== ======= ============== ===========
 jdu_slice 252.5      27.7    19.0           S12
-jdu_top   n/a        n/a     n/a            T23s
+jdu_top   522.2      39.1    20.2           T23s
 ========= ========== ======= ============== ===========
 
 The hand-off Liberty written by ``make views`` gives the clock tree path
@@ -525,8 +522,8 @@ Case                            mW    Share              Note
 =============================== ===== ================== ========================================
 full load                       50.26                    2600 jobs, 4945 issue words, 4802 cycles
 idle                            4.82  9.59% of full load PASS
-workload, sign-off of jdu_slice 34.3                     run S12
-workload, sign-off of jdu_top   n/a                      run T23s
+workload, sign-off of jdu_slice 34.3                     run S12, macros included
+workload, sign-off of jdu_top   197.6                    run T23s, macros included
 =============================== ===== ================== ========================================
 
 The Macro group comes from the kit's Liberty of ``fakeregfile_64x64`` and

@@ -41,7 +41,7 @@ T20     top       final        -57.3    -59.2  +12.1  n/a       0     6,950    `
 T21     top       final        +0.8     0      +8.0   n/a       0     6,315    ``13_cell_growth.rst``
 T22     top       final        n/a      n/a    n/a    n/a       3,017 n/a      ``13_cell_growth.rst``
 T23     top       final        -94.3    -1,010 +10.6  n/a       0     6,719    ``13_cell_growth.rst``
-T23s    top       sign-off     -58.0    -169.4 +10.6  n/a       0     6,719    ``12_idle_power.rst``
+T23s    top       sign-off     -58.0    -169.4 +10.5  n/a       0     6,746    ``12_idle_power.rst``
 ======= ========= ============ ======== ====== ====== ========= ===== ======== ==========================
 
 From the clock tree on, setup is read in function mode (``scan_en`` held

@@ -20,9 +20,11 @@ units. It is written by `make images`, with the routed pictures in
 `doc/images/`.
 
 The design is **not signed off**. The slice's whole sign-off run is open
-only on the mutant bar (run S12, SIGNOFF OPEN, 28 checks pass). The top
-misses setup in the flow's final report of its last layout (run T23), and
-its whole run is listed below with its verdict. Every miss is listed in
+only on the mutant bar (run S12, SIGNOFF OPEN, 28 checks pass). The top's
+whole run on its last layout ends SIGNOFF FAIL (run T23s): 27 checks pass,
+setup misses by 58.0 ps on 12 endpoints (open), `electrical` fails on slew
+and one port buffer, and `levels` fails because the slice's run predates the
+packed FIFO words that the slice's bench reads. Every miss is listed in
 `signoff/pending` and under Open items.
 
 ## Targets and results
@@ -48,6 +50,7 @@ whole sign-off runs of both levels (`--record`).
 | Idle standard-cell power | at most 15% of full load | 9.59% (4.82 mW against 50.26 mW) | `make checks`, run T23 |
 | Slice outline | at most 9,750 um2 | 98.6 um by 98.8 um, 9,744 um2 | run S12 |
 | Top outline | at most 71,100 um2 | 486.6 um by 146.1 um, 71,077 um2 | sign-off, run T23s |
+| Clock latency at the ports, sign-off | | slice 252.5 ps, top 522.2 ps (slow) | runs S12, T23s |
 | Slice utilization | 52% at the floorplan, within 1 point | 51.52% (54.76% routed) | `make checks`, run S12 |
 | Slice size | about 24,000 cells | 22,303 synthesized, 25,413 placed | run S12 |
 | Top's own size | planned 28,000 synthesized (specification, section 10) | 27,997 synthesized, 46,417 routed | `make synth`, run T23 |
@@ -73,6 +76,9 @@ Each open item stands in `signoff/pending` with its figure and cause.
   port to a flip-flop that also drives logic (run T23s).
 - The enables of the clock gates miss setup by 35.0 ps at the slow corner,
   read flat (`make checks`, run T23).
+- The top's `levels` check found the slice's run S12 older than the packed
+  FIFO words, which the slice's bench reads; the slice's layout did not
+  change, and a new whole run of the slice clears it.
 - Release 1.0 is not made: neither level gives SIGNOFF PASS.
 
 ## Using it
