@@ -32,6 +32,7 @@ S10s    slice     sign-off     +28.3    0      +11.5  n/a       0     4,214    `
 T13s    top       sign-off     -132.3   -132.3 +10.9  n/a       0     6,713    ``07_top_signoff.rst``
 S11s    slice     sign-off     +26.8    0      +8.5   n/a       0     4,132    ``11_mutants.rst``
 S12s    slice     sign-off     +26.8    0      +8.5   n/a       0     4,132    ``08_reproducible.rst``
+S13s    slice     sign-off     +26.8    0      +8.5   n/a       0     4,132    ``08_reproducible.rst``
 T15     top       final        -21.3    -32.1  -8.8   13 tracks 0     6,229    ``12_idle_power.rst``
 T16     top       final        -272.3   -7,176 +1.6   14 tracks 0     6,613    ``12_idle_power.rst``
 T17     top       final        -50.6    -82.7  +7.8   n/a       0     6,458    ``12_idle_power.rst``

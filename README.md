@@ -77,8 +77,9 @@ Each open item stands in `signoff/pending` with its figure and cause.
 - The enables of the clock gates miss setup by 35.0 ps at the slow corner,
   read flat (`make checks`, run T23).
 - The top's `levels` check found the slice's run S12 older than the packed
-  FIFO words, which the slice's bench reads; the slice's layout did not
-  change, and a new whole run of the slice clears it.
+  FIFO words, which the slice's bench reads. The slice's whole run S13 on the
+  present files is SIGNOFF OPEN on mutants only, so a new whole run of the
+  top clears it.
 - Release 1.0 is not made: neither level gives SIGNOFF PASS.
 
 ## Using it
