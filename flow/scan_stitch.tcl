@@ -195,7 +195,8 @@ foreach {clock members} $groups share $shares {
 
     # The chain's last output takes the place of the tie that held scan_out,
     # behind the port buffer if there is one.
-    set load [$block findBTerm "scan_out\[$index\]"]
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set load $port
     set net  [$load getNet]
     while { $net != "NULL" && [$net getFirstOutput] != "NULL" } {
       set driver [[$net getFirstOutput] getInst]
@@ -206,7 +207,6 @@ foreach {clock members} $groups share $shares {
       set net  [$load getNet]
     }
     $load disconnect
-    $load connect $previous
 
     # A tie net that still holds other constant outputs keeps the port's
     # name, and a netlist written later would join it to the port again.
@@ -221,9 +221,29 @@ foreach {clock members} $groups share $shares {
       odb::dbNet_destroy $net
     }
 
+    # A last flip-flop that also drives logic reaches an unbuffered port
+    # through a buffer of its own, so that the port's load stays off that
+    # logic.
+    if { $load == $port && [llength [$previous getITerms]] > 1 } {
+      lassign $::env(SCAN_PORT_BUFFER) cell input output
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "scan_out_buffer_$index"]
+      $buffer setLocation {*}[[lindex $ordered end] getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm $input] connect $previous
+      set name "scan_out\[$index\]"
+      if { [$block findNet $name] != "NULL" } {
+        set name "scan_out_buffer_$index.y"
+      }
+      set previous [odb::dbNet_create $block $name]
+      [$buffer findITerm $output] connect $previous
+    }
+    $load connect $previous
+
     lappend lengths "$clock:scan_in\[$index\]:[llength $ordered]"
     incr port_index
   }
 }
 
+# New port buffers join the supplies.
+global_connect
 utl::report "Scan stitch: [join $lengths {, }]"

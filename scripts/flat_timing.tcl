@@ -44,6 +44,7 @@ if { [llength $enables] == 0 } {
   exit 1
 }
 foreach {check side} {setup max hold min} {
+  report_checks -path_delay $side -to $enables -format full_clock_expanded -digits 1
   set slack [worst_slack_ps $side -to $enables]
   puts [format "FIGURE flat_gating_%s_slack_%s_ns %.4f" $check $corner [expr { $slack / 1000.0 }]]
   set verdict [expr { $slack >= 0.0 ? "PASS" : "FAIL" }]

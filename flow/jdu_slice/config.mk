@@ -56,6 +56,7 @@ export PDN_TCL              = $(FLOW_DIR)/slice_pdn.tcl
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_R A Y
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 
 # ----------------------------------------------------------------------------

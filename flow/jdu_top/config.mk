@@ -64,6 +64,7 @@ export PDN_TCL              = $(FLOW_DIR)/top_pdn.tcl
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_R A Y
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/regroup.tcl
 
