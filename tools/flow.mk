@@ -30,7 +30,8 @@ layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
 # before its repair on global routes.
 layout_hooks_jdu_top = \
   PRE_GLOBAL_PLACE_TCL=$(abspath tools/repair_settings.tcl) \
-  GRT_SETTINGS_TCL=$(abspath tools/grt_settings.tcl)
+  GRT_SETTINGS_TCL=$(abspath tools/grt_settings.tcl) \
+  ROUTE_REPAIR_TCL=$(abspath tools/route_repair.tcl)
 
 # The netlist comes from synthesis, so the flow's own synthesis outputs are
 # never remade, nor is anything remade on their account.
@@ -138,7 +139,7 @@ $(eval $(call stage_inputs,3_5_place_dp,$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PL
 $(eval $(call stage_inputs,4_1_cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) $(LEVEL_SDC) $(REPAIR_MODES_TCL) $(SLICE_CLOCK_TCL)))
 $(eval $(call stage_inputs,5_1_grt,$(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(GRT_SETTINGS_TCL) $(REPAIR_MODES_TCL)))
 $(eval $(call stage_inputs,5_2_route,$(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(REPAIR_MODES_TCL) \
-  $(SLICE_CLOCK_TCL) $(if $(POST_DETAIL_ROUTE_TCL),$(HOLD_TRIM_TCL))))
+  $(SLICE_CLOCK_TCL) $(if $(POST_DETAIL_ROUTE_TCL),$(HOLD_TRIM_TCL)) $(ROUTE_REPAIR_TCL)))
 $(eval $(call stage_inputs,6_report,$(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL)))
 
 $(RESULTS_DIR)/1_1_netlist.stamp: $(INPUTS_DIR)/1_netlist.sha256 $(INPUTS_DIR)/1_design.sha256

@@ -1,0 +1,25 @@
+# ============================================================================
+# route_repair.tcl  laypnr's repair of the routed top
+# ============================================================================
+
+# Two rounds of the flow's own repair on extracted wires left 93 pins over
+# the slew limit and setup 94 ps short (run T23): each round's buffers went
+# into the crowded spine beside the slices' lower edges, and the next
+# detailed route took their 20 to 40 um nets round it on 190 to 300 um of
+# wire. laypnr's routed repair undoes a round that leaves things worse,
+# routes late long nets again on faster layers first, and goes on while
+# limits or a narrow miss close, within one budget of routing time.
+#
+# The margins are those of the earlier repairs (SETUP_SLACK_MARGIN and
+# HOLD_SLACK_MARGIN, in ps), which this stage does not see. Setup is
+# repaired as sign-off reads function mode: the paths from
+# scan_en and the scan inputs are left out, since function mode holds
+# scan_en low and shift runs at 10 ns. Hold is repaired in both modes.
+set_false_path -setup -from [get_ports {scan_en scan_in*}]
+repair_routed_timing \
+  -setup_margin 10 \
+  -hold_margin  10 \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -route_args   [list -droute_time_limit 3000 -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt] \
+  -more_rounds
+unset_path_exceptions -setup -from [get_ports {scan_en scan_in*}]
