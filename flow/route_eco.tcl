@@ -12,7 +12,9 @@
 # inputs that were stitched after the ports were buffered, and takes out the
 # hold buffers that the extracted wires no longer need (flow/hold_trim.tcl):
 # on run T19 the five ends that missed setup by up to 23.7 ps carried seven
-# or eight hold buffers each on paths that held by 290 to 310 ps.
+# or eight hold buffers each on paths that held by 290 to 310 ps. Where the
+# router has a repair of its own for routed designs (ROUTE_REPAIR_TCL), it
+# takes over after the first round.
 
 # ----------------------------------------------------------------------------
 # Rounds of repair on extracted wires
@@ -25,9 +27,10 @@ source [file join [file dirname [info script]] repair_modes.tcl]
 source [file join [file dirname [info script]] slice_clock.tcl]
 source [file join [file dirname [info script]] hold_trim.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
-set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+set spef   $::env(RESULTS_DIR)/5_2_route_eco.spef
+set rounds [expr { [info exists ::env(ROUTE_REPAIR_TCL)] ? 1 : 2 }]
 
-for { set round 1 } { $round <= 2 } { incr round } {
+for { set round 1 } { $round <= $rounds } { incr round } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {
@@ -60,3 +63,4 @@ for { set round 1 } { $round <= 2 } { incr round } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 }
 file delete $spef
+source_env_var_if_exists ROUTE_REPAIR_TCL
