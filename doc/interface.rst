@@ -334,7 +334,27 @@ Offset  Name           Access Domain  Reset          Fields
 
 A write of ``CTRL`` or ``LANE_ENABLE`` takes effect in the APB register at
 once, and is sent to the core in the background. The core always runs the
-values that these registers read back, once the sending has ended. A core
-register read returns a value captured during its handshake. Writing 1 to an
-``ERROR`` bit clears it in the core. ``JOBS``, ``RETIRES`` and ``DROPS`` count
-from the end of a core reset.
+values that these registers read back, once the sending has ended. Writing 1
+to an ``ERROR`` bit clears it in the core. ``JOBS``, ``RETIRES`` and ``DROPS``
+count from the end of a core reset.
+
+A core register read returns the values that the core holds after the third
+``core_clk`` rising edge following the first ``apb_pclk`` edge of the access
+phase (the first edge at which ``apb_penable`` is high). A ``core_clk`` edge at
+the same instant as that ``apb_pclk`` edge is not counted. The request crosses
+a two-flop synchronizer, so an edge within its setup window may be counted or
+not.
+
+Bit L of ``LANE_BUSY`` changes at the ``core_clk`` rising edge given in the
+table below, counted from the edge of the port transfer. The counts hold for a
+job that meets no contention (section 3.6) on a lane with no other work. The
+bit then rises two edges before stage 0 of the job is offered on the lane.
+
+====== ====== ============================================================
+Bit L  Edges  Port transfer
+====== ====== ============================================================
+rises  7      ingress transfer of a job bound to lane L
+falls  2      completion transfer on lane L for the job's last stage
+falls  10     completion transfer on lane L with a non-zero status before
+              the job's last stage (early retire, section 3.4)
+====== ====== ============================================================

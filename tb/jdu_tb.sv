@@ -1713,6 +1713,122 @@ module jdu_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Lane busy edges
+  // --------------------------------------------------------------------------
+  // Core edges from a port transfer to the change of a LANE_BUSY bit
+  localparam int BUSY_RISE        = 7;
+  localparam int BUSY_FALL        = 2;
+  localparam int BUSY_FALL_EARLY  = 10;
+
+  typedef enum int {JOB_IN, LAST_DONE, EARLY_RETIRE} busy_event_t;
+
+  // The read returns the core's values after the third core edge that
+  // follows the first apb_pclk edge of the access phase. A core edge at the
+  // same instant as that apb_pclk edge is not counted.
+  task automatic read_core_edge(input logic [11:0] address, output logic [31:0] data,
+                                output longint state_edge);
+    logic [31:0] value;
+    longint      counted;
+    fork
+      reg_read(address, value);
+      begin
+        realtime access_rise;
+        do
+          @(posedge apb_pclk);
+        while (apb_psel !== 1'b1 || apb_penable !== 1'b1);
+        access_rise = $realtime;
+        @(posedge core_clk);
+        if ($realtime == access_rise)
+          @(posedge core_clk);
+        repeat (2) @(posedge core_clk);
+        #(core_period / 4.0);
+        counted = cycle;
+      end
+    join
+    data       = value;
+    state_edge = counted;
+  endtask
+
+  // One read of LANE_BUSY with the transfer of a job, or of its final
+  // completion, placed a number of core cycles into the read. The job's lane
+  // must show the bit exactly from its edge, and every other lane zero.
+  task automatic busy_edge_sample(input busy_event_t kind, input int slice, input int delay,
+                                  inout bit [1:0] seen);
+    logic [14:0]  op;
+    logic [31:0]  data;
+    logic [15:0]  expected;
+    longint       state_edge;
+    longint       change_edge;
+    bit           changed;
+    int           jn;
+
+    // job issued, its completion held back by the lane until the release
+    if (kind != JOB_IN) begin
+      lane_hold <= 16'hFFFF;
+      op = push_job(flow_of(slice, 24, 13), kind == EARLY_RETIRE ? 2 : 1, 1'b0);
+      if (kind == EARLY_RETIRE)
+        plan_error(0, op, 8'h5A);
+      wait_issued(op, 100);
+      wait_cycles(10);
+    end
+
+    @(posedge apb_pclk);
+    #(APB_DRIVE);
+    fork
+      read_core_edge(REG_LANE_BUSY, data, state_edge);
+      begin
+        repeat (delay) @(posedge core_clk);
+        if (kind == JOB_IN)
+          op = push_job(flow_of(slice, 24, 13), 3, 1'b0);
+        else
+          lane_hold <= '0;
+      end
+    join
+    wait_idle(600);
+    error_valid <= '0;
+
+    jn = job_of(op);
+    if (jn < 0 || !u_model.jobs[jn].final_seen) begin
+      fail($sformatf("%s: the job with op %h did not complete", kind.name(), op));
+      return;
+    end
+    case (kind)
+      JOB_IN:    change_edge = u_model.jobs[jn].t_in + BUSY_RISE;
+      LAST_DONE: change_edge = u_model.jobs[jn].t_final + BUSY_FALL;
+      default:   change_edge = u_model.jobs[jn].t_final + BUSY_FALL_EARLY;
+    endcase
+    changed  = state_edge >= change_edge;
+    expected = (changed == (kind == JOB_IN)) ? 16'h1 << u_model.jobs[jn].lane : 16'h0;
+    if (state_edge == change_edge - 1)
+      seen[0] = 1'b1;
+    if (state_edge == change_edge)
+      seen[1] = 1'b1;
+    if (data !== {16'h0, expected})
+      fail($sformatf("%s: LANE_BUSY reads %h after edge %0d, expected %h with lane %0d changing at edge %0d",
+                     kind.name(), data, state_edge, expected, u_model.jobs[jn].lane,
+                     change_edge));
+  endtask
+
+  // Each sweep must read both the edge before the change and the edge of it
+  task automatic check_busy_edges();
+    busy_event_t kinds[3];
+    int          centre[3];
+    bit [1:0]    seen;
+
+    // delays that put the change at the read's edge, give or take four
+    kinds  = '{JOB_IN, LAST_DONE, EARLY_RETIRE};
+    centre = '{12, 17, 9};
+    foreach (kinds[k]) begin
+      seen = '0;
+      for (int delay = centre[k] - 4; delay <= centre[k] + 4; delay++)
+        busy_edge_sample(kinds[k], delay % SLICES, delay, seen);
+      if (seen != 2'b11)
+        fail($sformatf("%s: the reads missed the edge of the LANE_BUSY change (seen %b)",
+                       kinds[k].name(), seen));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
   task automatic run_apb();
@@ -1847,6 +1963,9 @@ module jdu_tb;
     wait_idle(1000);
     reg_check(REG_LANE_BUSY, 32'h0, 32'h0000_FFFF);
     set_lanes(16'hFFFF);
+
+    // LANE_BUSY edges at the transfers of a job and of its final completion
+    check_busy_edges();
 
     fill_handles(8);
     check_counters();
