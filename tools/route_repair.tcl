@@ -10,14 +10,16 @@
 # routes late long nets again on faster layers first, and goes on while
 # limits or a narrow miss close, within one budget of routing time.
 #
-# The margins are those of the earlier repairs (SETUP_SLACK_MARGIN and
-# HOLD_SLACK_MARGIN, in ps), which this stage does not see. Setup is
+# Hold keeps the earlier repairs' margin (HOLD_SLACK_MARGIN, 10 ps), which
+# this stage does not see. Setup keeps 30 ps: read flat through the slices,
+# the paths into a slice's inputs came out 20 ps worse than through its
+# timing view (run T24, +19.5 ps at sign-off and -0.3 ps flat). Setup is
 # repaired as sign-off reads function mode: the paths from
 # scan_en and the scan inputs are left out, since function mode holds
 # scan_en low and shift runs at 10 ns. Hold is repaired in both modes.
 set_false_path -setup -from [get_ports {scan_en scan_in*}]
 repair_routed_timing \
-  -setup_margin 10 \
+  -setup_margin 30 \
   -hold_margin  10 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args   [list -droute_time_limit 3000 -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt] \
