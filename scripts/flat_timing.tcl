@@ -34,7 +34,8 @@ foreach {check side} {setup max hold min} {
     set failed 1
   }
 }
-# Clock gate enables, timed at each gate's own early edge
+# Clock gate enables, timed at each gate's own early edge, from registers
+# only for the reason above
 set enables {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   lappend enables [get_pins [get_full_name $gate]/ENA]
@@ -44,8 +45,9 @@ if { [llength $enables] == 0 } {
   exit 1
 }
 foreach {check side} {setup max hold min} {
-  report_checks -path_delay $side -to $enables -format full_clock_expanded -digits 1
-  set slack [worst_slack_ps $side -to $enables]
+  report_checks -path_delay $side -from $registers -to $enables \
+    -format full_clock_expanded -digits 1
+  set slack [worst_slack_ps $side -from $registers -to $enables]
   puts [format "FIGURE flat_gating_%s_slack_%s_ns %.4f" $check $corner [expr { $slack / 1000.0 }]]
   set verdict [expr { $slack >= 0.0 ? "PASS" : "FAIL" }]
   puts [format "%s flat gating %s slack at %s: %.1f ps on %d gates" $verdict $check $corner \
