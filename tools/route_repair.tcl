@@ -11,10 +11,10 @@
 # limits or a narrow miss close, within one budget of routing time.
 #
 # Hold keeps the earlier repairs' margin (HOLD_SLACK_MARGIN, 10 ps), which
-# this stage does not see. Setup keeps 30 ps: read flat through the slices,
-# the paths into a slice's inputs came out 20 ps worse than through its
-# timing view (run T24, +19.5 ps at sign-off and -0.3 ps flat). Setup is
-# repaired as sign-off reads function mode: the paths from
+# this stage does not see. Setup keeps 30 ps, since the lane grants into
+# the far slices read worse flat than through the slice's timing view
+# (run T24: +19.5 ps at sign-off, -0.3 ps flat on the flow's extraction).
+# Setup is repaired as sign-off reads function mode: the paths from
 # scan_en and the scan inputs are left out, since function mode holds
 # scan_en low and shift runs at 10 ns. Hold is repaired in both modes.
 set_false_path -setup -from [get_ports {scan_en scan_in*}]
