@@ -34,11 +34,12 @@ checks_base = $(BUILD)/$(1)/results/asap7/$(1)/base
 checks_def  = $(call checks_base,$(1))/$(CHECKS_STEM).def
 
 # Placed levels take the placement estimate of their DEF. Final levels take
-# the flow's extraction, one file for each corner where it wrote them, copied
-# beside the netlist so that both come from the same run of the flow.
-checks_flow_spefs = $(if $(filter final,$(CHECKS_STAGE)),$(wildcard $(call checks_base,$(1))/6_final*.spef))
-checks_spef = $(CHECKS_DIR)/$(1)$(if $(filter final,$(CHECKS_STAGE)),$(if \
-  $(wildcard $(call checks_base,$(1))/6_final_$(2).spef),_$(2))).spef
+# the extraction of their whole sign-off run, one file for each corner, once
+# that run is seen to have read the same DEF, so that the flat checks read
+# the wires as sign-off does. The flow's own extraction read the top's long
+# spine nets up to 27 ps slower (run T25).
+checks_signoff = $(if $(filter final,$(CHECKS_STAGE)),$(BUILD)/signoff/$(1)/report.json)
+checks_spef = $(CHECKS_DIR)/$(1)$(if $(filter final,$(CHECKS_STAGE)),_$(call corner_code,$(2))).spef
 
 KIT_DIR     := $(FLOW_HOME)/platforms/asap7
 KIT_LIBS    := $(KIT_DIR)/lib/NLDM
@@ -69,10 +70,11 @@ checks_judge = status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(1); \
 # Netlists, parasitics and scan chains from the layout
 # ----------------------------------------------------------------------------
 define checks_level
-$(CHECKS_DIR)/$(1).v: $(call checks_def,$(1)) $(call checks_flow_spefs,$(1)) $(CHECKS_HOME)/write_netlist.tcl
+$(CHECKS_DIR)/$(1).v: $(call checks_def,$(1)) $(call checks_signoff,$(1)) $(CHECKS_HOME)/write_netlist.tcl
 	mkdir -p $(CHECKS_DIR)
 	cp $$< $(CHECKS_DIR)/$(1).def
-	$(foreach spef,$(call checks_flow_spefs,$(1)),cp $(spef) $(CHECKS_DIR)/$(1)$(patsubst 6_final%,%,$(notdir $(spef)));)
+	$(if $(call checks_signoff,$(1)),$(PYTHON_EXE) $(CHECKS_HOME)/signoff_spef.py $(BUILD)/signoff/$(1) \
+	  $(call checks_def,$(1)) $(CHECKS_DIR)/$(1))
 	LEF_FILES="$(CHECKS_LEFS)" LIB_FILES="$(call kit_libs,TT)" RC_FILE=$(KIT_DIR)/setRC.tcl \
 	  DEF_FILE=$(CHECKS_DIR)/$(1).def NETLIST_FILE=$$@.tmp \
 	  SPEF_FILE=$(if $(filter place,$(CHECKS_STAGE)),$(CHECKS_DIR)/$(1).spef) \
