@@ -6,18 +6,18 @@ jdu_slice,bench_load_end_ns,4012
 jdu_slice,bench_load_start_ns,246
 jdu_slice,bench_peak_issues_per_kcycle,2000
 jdu_slice,bench_slice_ops_per_kcycle,1000
-jdu_slice,cell_area_um2,4131.8
+jdu_slice,cell_area_um2,4160.01
 jdu_slice,core_area_um2,9322.28
 jdu_slice,die_area_um2,9744.05
 jdu_slice,excepted_endpoints,0
 jdu_slice,exceptions,2
-jdu_slice,hold_slack_ns,0.008476
+jdu_slice,hold_slack_ns,0.00892
 jdu_slice,period_ns,1.111
-jdu_slice,power_mw,34.266
-jdu_slice,setup_slack_ns,0.026838
+jdu_slice,power_mw,34.6387
+jdu_slice,setup_slack_ns,0.019421
 jdu_slice,synth_cells,22303
 jdu_slice,timed_endpoints,27298
-jdu_slice,wire_length_um,149035
+jdu_slice,wire_length_um,148935
 jdu_top,bench_idle_end_ns,5218
 jdu_top,bench_idle_start_ns,4106
 jdu_top,bench_ingress_issue_cycles,10
