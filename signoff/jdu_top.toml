@@ -98,9 +98,9 @@ reason = "status captured by the core on a request and held until the next one; 
 
 [[crossing]]
 scheme = "other"
-from   = ["u_regs.apb_prdata[4]"]
+from   = ["u_regs.*"]
 to     = ["scan_out"]
-reason = "the last flip-flop of the APB scan chain drives scan_out[3], which is read only in shift mode, where both clocks run at 10 ns"
+reason = "the APB scan chain ends on a register of u_regs, chosen by the stitcher from its placement, whose output drives scan_out[3]; that port is read only in shift mode, where both clocks run at 10 ns"
 
 # Hand-off views, committed by 'make views-commit'
 [[rebuilt]]
