@@ -25,16 +25,16 @@ jdu_top,bench_load_end_ns,4012
 jdu_top,bench_load_start_ns,246
 jdu_top,bench_peak_issues_per_kcycle,2000
 jdu_top,bench_slice_ops_per_kcycle,1000
-jdu_top,cell_area_um2,6745.51
+jdu_top,cell_area_um2,6465.09
 jdu_top,core_area_um2,69714.9
 jdu_top,die_area_um2,71076.8
 jdu_top,excepted_endpoints,252
 jdu_top,exceptions,8
-jdu_top,hold_slack_ns,0.010482
+jdu_top,hold_slack_ns,0.015885
 jdu_top,max_delays_ns,1.111
 jdu_top,period_ns,1.111
-jdu_top,power_mw,197.581
-jdu_top,setup_slack_ns,-0.058002
+jdu_top,power_mw,198.545
+jdu_top,setup_slack_ns,0.03068
 jdu_top,synth_cells,27985
 jdu_top,timed_endpoints,36400
-jdu_top,wire_length_um,1.10335e+06
+jdu_top,wire_length_um,1.00684e+06
