@@ -2,22 +2,25 @@
 # ============================================================================
 # compare_sdc.py  Slack from the project SDC against the written SDC
 # ============================================================================
-"""usage: compare_sdc.py [--jobs N] [--limit PS] REPORT MODE.CORNER=PROJECT_SDC:WRITTEN_SDC...
+"""usage: compare_sdc.py [--jobs N] [--limit PS] [--signoff REPORT_JSON] REPORT MODE.CORNER=PROJECT_SDC:WRITTEN_SDC...
 
 Runs scripts/mode_slack.tcl from the repository root with the timing tool
 named by VIEWS_TOOL, one session for each SDC with its corner alone, as
 sign-off times it. VIEW_ODB, the libraries and the parasitics of each corner
-come from the environment, as for the tool.
+come from the environment, as for the tool. With --signoff, the written SDC
+is also held to the slack that a whole sign-off run reported.
 """
 
 import argparse
 import concurrent.futures
+import json
 import os
 import re
 import subprocess
 import sys
 
 SLACK_TCL = os.path.join(os.path.dirname(os.path.abspath(__file__)), "mode_slack.tcl")
+SIGNOFF_CORNERS = {"slow": "SS", "typ": "TT", "fast": "FF"}
 
 
 def run_session(tool, threads, corners, sdc, log):
@@ -43,6 +46,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--limit", type=float, default=0.5)
+    parser.add_argument("--signoff")
     parser.add_argument("report")
     parser.add_argument("modes", nargs="+")
     options = parser.parse_args()
@@ -71,7 +75,14 @@ def main():
             for (found_corner, check), slack in future.result().items():
                 results[(mode, found_corner, check, source)] = slack
 
+    figures = {}
+    if options.signoff:
+        with open(options.signoff) as stream:
+            figures = json.load(stream)["figures"]
+
     header = f"{'mode':<6} {'corner':<6} {'check':<6} {'project ps':>11} {'written ps':>11} {'diff ps':>8}"
+    if options.signoff:
+        header += f" {'sign-off ps':>12} {'diff ps':>8}"
     lines = [header, "-" * len(header)]
     failed = []
     for entry in options.modes:
@@ -80,11 +91,21 @@ def main():
             project = results[(mode, corner, check, "project")]
             written = results[(mode, corner, check, "written")]
             difference = written - project
-            lines.append(f"{mode:<6} {corner:<6} {check:<6} {project:>11.3f} {written:>11.3f} {difference:>8.3f}")
+            line = f"{mode:<6} {corner:<6} {check:<6} {project:>11.3f} {written:>11.3f} {difference:>8.3f}"
             if abs(difference) > options.limit:
                 failed.append(f"{mode} {corner} {check}")
+            if options.signoff:
+                name = f"{check}_slack_{mode}_{SIGNOFF_CORNERS[corner]}_ns"
+                if name not in figures:
+                    sys.exit(f"{options.signoff}: no figure {name}")
+                signoff = 1000.0 * figures[name]
+                line += f" {signoff:>12.3f} {written - signoff:>8.3f}"
+                if abs(written - signoff) > options.limit:
+                    failed.append(f"{mode} {corner} {check} against sign-off")
+            lines.append(line)
+    against = "the project SDC and sign-off" if options.signoff else "the project SDC"
     verdict = (f"FAIL written SDC differs by more than {options.limit} ps: {', '.join(failed)}"
-               if failed else f"PASS written SDC within {options.limit} ps of the project SDC at each corner")
+               if failed else f"PASS written SDC within {options.limit} ps of {against} at each corner")
     lines.append(verdict)
 
     with open(options.report, "w") as target:

@@ -17,7 +17,7 @@ VIEWS_JOBS    ?= 1
 # run on the layout rules' tool where those are included.
 VIEWS_TOOL ?= $(or $(LAYOUT_TOOL),openroad)
 
-.PHONY: views views-files views-commit views-manifest views-sdc-check
+.PHONY: views views-files views-commit views-manifest views-sdc-check views-sdc-signoff
 
 # ----------------------------------------------------------------------------
 # Corners, libraries and parasitics
@@ -165,6 +165,22 @@ views-files: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_SMALL_$(level)) $(VIEWS_LAR
 
 views-sdc-check: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_OUT)/$(level)/sdc_check.rpt)
 	cat $^
+
+# The written SDCs timed as sign-off times them: its own database and
+# extraction of each level in OpenROAD, held to the slack that the level's
+# whole run reported (after make signoff)
+views-sdc-signoff: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_OUT)/$(level)/sdc_signoff.rpt)
+	cat $^
+
+$(VIEWS_OUT)/%/sdc_signoff.rpt: $(BUILD)/signoff/%/report.json $(VIEWS_HOME)/compare_sdc.py $(VIEWS_HOME)/mode_slack.tcl
+	VIEW_ODB=$(BUILD)/signoff/$*/layout/final.odb \
+	  SLOW_LIB_FILES="$(strip $(call views_libs,$*,slow))" FAST_LIB_FILES="$(strip $(call views_libs,$*,fast))" \
+	  SLOW_SPEF_FILE=$(BUILD)/signoff/$*/parasitics/SS.spef FAST_SPEF_FILE=$(BUILD)/signoff/$*/parasitics/FF.spef \
+	  VIEWS_TOOL=openroad VIEWS_THREADS=$(VIEWS_THREADS) \
+	  python3 $(VIEWS_HOME)/compare_sdc.py --jobs $(VIEWS_JOBS) --signoff $< $@.tmp \
+	  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS), \
+	    $(mode).$(corner)=constraints/$*.$(mode).sdc:$(VIEWS_OUT)/$*/$*.$(mode).$(corner).sdc))
+	mv $@.tmp $@
 
 views-manifest: $(VIEWS_MANIFEST)
 
