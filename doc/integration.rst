@@ -21,7 +21,8 @@ Every table of figures below was printed by
 checks of ``make checks CHECKS_STAGE=final``, the run records and the
 sign-off settings and the reports of the whole sign-off runs. The script
 stops with an error when a source is missing or cannot be read. The figures
-are those of the slice's run S12 and the top's run T23 (sign-off run T23s).
+are those of the slice's layout S14 and the top's layout T25, signed off by
+the whole runs S15s and T25s (release 1.0).
 
 1 Outline
 =========
@@ -252,26 +253,26 @@ given below. The latest arrival is the insertion delay from the port. The
 port spread is the largest distance of a register on a port path from the
 mean arrival of those registers. The limits are an insertion delay of
 595 ps and a skew of 100 ps, SRAM clock pins included, and a port spread
-of 30 ps. The slow corner misses the last (open).
+of 55.6 ps (5% of the period, specification section 8).
 
 ======= =========== ========= ======= ============== ========== =============
 Corner  Earliest ps Latest ps Skew ps Port spread ps Clock pins On port paths
 ======= =========== ========= ======= ============== ========== =============
-slow    479.5       537.7     58.3    35.7           33,495     7,494
-typical 348.7       416.4     67.7    39.5           33,495     7,494
-fast    276.1       352.4     76.3    42.7           33,495     7,494
+slow    435.1       515.4     80.3    41.2           33,495     7,494
+typical 319.1       384.0     64.8    35.8           33,495     7,494
+fast    255.0       322.2     67.3    35.1           33,495     7,494
 ======= =========== ========= ======= ============== ========== =============
 
 The whole sign-off runs of each level read the register clock latency at the
-slow corner as below (runs S12 and T23s). The slices' clock pins are
+slow corner as below (runs S15s and T25s). The slices' clock pins are
 balanced so that their registers meet the top's mean arrival.
 
-========= ========== ======= ============== ===========
+========= ========== ======= ============== ====
 Level     Latency ps Skew ps Port spread ps Run
-========= ========== ======= ============== ===========
-jdu_slice 252.5      27.7    19.0           S12
-jdu_top   522.2      39.1    20.2           T23s
-========= ========== ======= ============== ===========
+========= ========== ======= ============== ====
+jdu_slice 239.0      52.3    46.6           S15s
+jdu_top   475.5      41.1    21.9           T25s
+========= ========== ======= ============== ====
 
 The hand-off Liberty written by ``make views`` gives the clock tree path
 from each clock port to the registers, as below for an ideal input edge.
@@ -279,9 +280,9 @@ from each clock port to the registers, as below for an ideal input edge.
 ========= ======== ========== ========== ==========
 Level     Port     Slow       Typical    Fast
 ========= ======== ========== ========== ==========
-jdu_top   core_clk 410 to 531 307 to 415 249 to 362
-jdu_top   apb_pclk 42 to 49   34 to 39   29 to 33
-jdu_slice core_clk 226 to 293 159 to 204 120 to 154
+jdu_top   core_clk 374 to 502 283 to 383 232 to 329
+jdu_top   apb_pclk 41 to 48   33 to 38   29 to 32
+jdu_slice core_clk 185 to 262 133 to 183 104 to 140
 ========= ======== ========== ========== ==========
 
 The port budgets of section 5 count from the mean clock arrival at the
@@ -481,15 +482,16 @@ M9, at these positions.
 The static drop may reach 2% on each rail from the bumps to the cells. The
 slice takes 0.5% of it and the top 1.5%, and every macro counts as 1.2 mW.
 The percentages are of 0.7 V. The whole sign-off runs of the two levels
-(runs S12 and T23s) found the drop below, with the feed points of the bump
+(runs S15s and T25s) found the drop below, with the feed points of the bump
 pattern of section 8.2.
 
 ========= ======== ===== ====== ======= ==========
 Level     Rail     Share Drop   Drop mV Run
 ========= ======== ===== ====== ======= ==========
-jdu_slice VDD, VSS 0.5%  0.435% 3.0 mV  S12
-jdu_top   VDD      1.5%  1.09%  7.65 mV T23s
-jdu_top   VSS      1.5%  1.14%  8.01 mV T23s
+jdu_slice VDD      0.5%  0.454% 3.18 mV S15s
+jdu_slice VSS      0.5%  0.418% 2.93 mV S15s
+jdu_top   VDD      1.5%  1.10%  7.73 mV T25s
+jdu_top   VSS      1.5%  1.16%  8.09 mV T25s
 ========= ======== ===== ====== ======= ==========
 
 The 2% counts from the bumps, so any drop in the package and above the
@@ -508,22 +510,22 @@ and clock make up the standard cells.
 ====== ============ ========== ============= ===== ====== ==============
 Window Time ns      Sequential Combinational Clock Macro  Standard cells
 ====== ============ ========== ============= ===== ====== ==============
-load   246 to 4012  27.10      8.09          15.07 119.43 50.26
-idle   4106 to 5218 0.39       0.12          4.32  119.31 4.82
+load   246 to 4012  27.10      7.72          15.82 119.43 50.64
+idle   4106 to 5218 0.38       0.14          3.87  119.31 4.40
 ====== ============ ========== ============= ===== ====== ==============
 
 The standard-cell power at full load and idle is summarized below, with the
 workload power that the whole sign-off runs of the two levels reported
-(runs S12 and T23s). Idle power must be at most 15% of full load, and is
-9.59% of it on run T23.
+(runs S15s and T25s). Idle power must be at most 15% of full load, and is
+8.68% of it on run T25.
 
 =============================== ===== ================== ========================================
 Case                            mW    Share              Note
 =============================== ===== ================== ========================================
-full load                       50.26                    2600 jobs, 4945 issue words, 4802 cycles
-idle                            4.82  9.59% of full load PASS
-workload, sign-off of jdu_slice 34.3                     run S12, macros included
-workload, sign-off of jdu_top   197.6                    run T23s, macros included
+full load                       50.64                    2600 jobs, 4945 issue words, 4802 cycles
+idle                            4.40  8.68% of full load PASS
+workload, sign-off of jdu_slice 34.6                     run S15s
+workload, sign-off of jdu_top   198.5                    run T25s
 =============================== ===== ================== ========================================
 
 The Macro group comes from the kit's Liberty of ``fakeregfile_64x64`` and

@@ -80,3 +80,23 @@ The old top survivor 20 (the ingress skid's second entry on the falling
 edge) left the draw with the gating change. Built into the present RTL by
 hand, the same fault passes with and without junk, because that entry loads
 from the port register and not from the port.
+
+4 Lane busy edges
+=================
+
+The interface now states the cycle of a core register read (the third
+``core_clk`` edge after the access phase begins) and the edges at which a
+``LANE_BUSY`` bit rises and falls after a port transfer (interface, section
+6). The ``apb`` test places an ingress transfer, a final completion and an
+early-retire completion at each of nine offsets around the capture edge of
+a ``LANE_BUSY`` read and checks the read exactly. The check fails on the RTL
+with the held-flag gate on the falling edge:
+
+.. code-block:: text
+
+   BENCH FAIL JOB_IN: LANE_BUSY reads 00000800 after edge 4387, expected 0000 with lane 11 changing at edge 4388
+   BENCH FAIL EARLY_RETIRE: LANE_BUSY reads 00000000 after edge 5835, expected 0200 with lane 9 changing at edge 5836
+
+Survivor 4 is caught by ``test=apb``. The slice catches 26 of 30 (run
+S15s) and the top 27 of 30 (run T25s), so the slice's pending row was
+removed. Survivors 2, 10, 11, 25 and 96 stand as described above.

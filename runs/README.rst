@@ -43,6 +43,12 @@ T21     top       final        +0.8     0      +8.0   n/a       0     6,315    `
 T22     top       final        n/a      n/a    n/a    n/a       3,017 n/a      ``13_cell_growth.rst``
 T23     top       final        -94.3    -1,010 +10.6  n/a       0     6,719    ``13_cell_growth.rst``
 T23s    top       sign-off     -58.0    -169.4 +10.5  n/a       0     6,746    ``12_idle_power.rst``
+S14     slice     final        +13.4    0      +8.9   n/a       0     4,146    ``16_routed_repair.rst``
+T24     top       final        +11.8    0      +16.2  n/a       0     6,439    ``16_routed_repair.rst``
+T25     top       final        +30.2    0      +16.2  n/a       0     6,439    ``16_routed_repair.rst``
+S14s    slice     sign-off     +19.4    0      +8.9   n/a       0     4,160    ``17_release.rst``
+S15s    slice     sign-off     +19.4    0      +8.9   n/a       0     4,160    ``17_release.rst``
+T25s    top       sign-off     +30.7    0      +15.9  n/a       0     6,465    ``17_release.rst``
 ======= ========= ============ ======== ====== ====== ========= ===== ======== ==========================
 
 From the clock tree on, setup is read in function mode (``scan_en`` held

@@ -413,7 +413,7 @@ def clocks(top, slice_):
 # Power
 # ----------------------------------------------------------------------------
 # Whole sign-off runs whose reports the tables read
-SIGNOFF_RUNS = {"jdu_slice": "S12", "jdu_top": "T23s"}
+SIGNOFF_RUNS = {"jdu_slice": "S15s", "jdu_top": "T25s"}
 
 
 def signoff_figures(level):
