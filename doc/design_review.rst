@@ -146,7 +146,7 @@ The bench checks this bound at every rising edge, through the hierarchy, in
 each of the four slices. The check is built only on the RTL (define
 ``JDU_RTL_PROBES``), because netlists and the flattened mutants keep no
 hierarchy under the design. All twelve runs pass with it in Verilator and in
-Poppy. With S0's completion take in slice 0 forced low for 30 cycles of the
+the team's simulator (``tools/README.rst``). With S0's completion take in slice 0 forced low for 30 cycles of the
 ``workload`` run, in a copy of the bench, the check failed at the first edge
 after the stall began, with one operation held, and at every edge while
 operations waited (up to 2).
