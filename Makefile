@@ -86,10 +86,12 @@ sources: jdu_top-gds
 
 # Whole sign-off of both levels and the project's own checks, from the SRAM
 # set through both layouts and their views. The slice goes first, because
-# the top's run reads its report.
+# the top's run reads its report. The written SDCs are then held to the
+# slack that both runs reported.
 signoff: views
 	signoff run signoff/jdu_slice.toml --record -j $(THREADS)
 	signoff run signoff/jdu_top.toml --record -j $(THREADS)
+	$(MAKE) views-sdc-signoff
 	$(MAKE) checks CHECKS_STAGE=final
 
 # ----------------------------------------------------------------------------

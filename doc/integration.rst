@@ -335,8 +335,10 @@ reset could not be told apart from one of a new job on the same handle.
 
 A port budget is the share of a path that lies outside the block, given as
 the input or output delay. Every budget counts from the mean clock arrival
-at the block's registers on that clock, which the hand-off SDC names as a
-register clock pin (``-reference_pin``). Inputs are driven by a
+at the block's registers on that clock. The project's constraints name a
+register clock pin near that mean (``-reference_pin``); the hand-off SDCs
+(section 11) add that pin's arrival at their corner to each budget, so
+they hold plain delays against the clock's edge. Inputs are driven by a
 ``BUFx2_ASAP7_75t_R`` and outputs load 4 fF. The budgets below are printed
 from ``signoff/jdu_top.limits.toml``, ``signoff/jdu_top.toml`` and
 ``signoff/jdu_slice.toml``. The entry for ``*`` covers every port that no
@@ -603,16 +605,38 @@ jdu_top.v                  netlist without supply pins and without taps, fillers
                            end caps and decaps
 jdu_top.pg.v               netlist with supply pins and every cell, for LVS
 jdu_top_nominal.spef       parasitics of the kit's single extraction corner, read by
-                           every timing corner
-jdu_top.func.sdc           constraints of function mode, every port budget written out
-jdu_top.shift.sdc          constraints of shift mode, every port budget written out
-sdc_check.rpt              comparison of both SDCs with the project's constraints
+                           every timing corner, extracted as sign-off extracts them
+jdu_top.func.slow.sdc,     constraints of function mode at the slow and fast corners,
+jdu_top.func.fast.sdc      every port budget written as a plain delay
+jdu_top.shift.slow.sdc,    constraints of shift mode at the slow and fast corners
+jdu_top.shift.fast.sdc
+sdc_check.rpt              comparison of each SDC with the project's constraints
 ========================== ============================================================
 
 The Liberty arcs are taken with ``scan_en`` free, so one file covers both
-modes. The SDCs refer to nothing outside themselves, and each must time the
-block within half a picosecond of the project's constraints of its mode
-(``sdc_check.rpt``). The top's netlists instantiate ``jdu_slice`` and
+modes. They are the views that the top was laid out and signed off with,
+characterised on the router's own extraction, which reads more capacitance
+than sign-off's (on the slice, 15% more on average over all nets, layout
+S14); their arcs are therefore slower than the block on sign-off's
+parasitics. The SPEF is extracted by OpenROAD from the DEF, with the kit's
+cut resistances, as sign-off extracts it: on layouts S14 and T25 it equals
+the parasitics of runs S15s and T25s line for line.
+
+The SDCs refer to nothing outside themselves. Each holds one mode at one
+corner: every budget is the project's budget plus the clock arrival at its
+reference register at that corner (the late arrival for ``-max``, the early
+one for ``-min``), as a comment in the file gives it. A port whose paths
+all run to registers of the other clock is a crossing, timed by a maximum
+delay that ignores clock latency; its budget is written as it stands. The
+numbers hold for this layout only. Each SDC must time the block within half
+a picosecond of the project's constraints of its mode and corner
+(``sdc_check.rpt``), and ``make views-sdc-signoff`` holds each to the worst
+slack that the level's whole sign-off run reported. Both sessions read the
+kit's sequential libraries with the clock gates' conditional falling arc
+made unconditional (``scripts/timer_library.py``): with the kit's own, the
+timer passes no rising edge through a clock gate whose test enable shift
+mode holds high and leaves every gated register untimed, which sign-off
+does not. The top's netlists instantiate ``jdu_slice`` and
 ``fakeregfile_64x64`` as black boxes, so they are read together with the
 slice's netlists (``build/views/jdu_slice/jdu_slice.v`` and
 ``jdu_slice.pg.v``) and the memory's. ``make views-commit`` copies the LEF,

@@ -9,7 +9,17 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db $::env(VIEW_ODB)
+
+# The layout comes as a database, or as DEF on its LEFs where the database
+# was written by another tool
+if { [info exists ::env(VIEW_DEF)] && $::env(VIEW_DEF) != "" } {
+  foreach lef $::env(VIEW_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(VIEW_DEF)
+} else {
+  read_db $::env(VIEW_ODB)
+}
 
 # Parasitics go in ahead of the constraints, because the port budgets are
 # measured on the routed clock tree.

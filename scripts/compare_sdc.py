@@ -7,8 +7,11 @@
 Runs scripts/mode_slack.tcl from the repository root with the timing tool
 named by VIEWS_TOOL, one session for each SDC with its corner alone, as
 sign-off times it. VIEW_ODB, the libraries and the parasitics of each corner
-come from the environment, as for the tool. With --signoff, the written SDC
-is also held to the slack that a whole sign-off run reported.
+come from the environment, as for the tool. Besides the worst setup and hold
+slack, the worst slack through each port must agree, and a port that has a
+path with one SDC must have one with the other. With --signoff, the written
+SDC's worst slack is also held to the slack that a whole sign-off run
+reported.
 """
 
 import argparse
@@ -30,16 +33,42 @@ def run_session(tool, threads, corners, sdc, log):
         status = subprocess.run(command, env=environment, stdout=output,
                                 stderr=subprocess.STDOUT).returncode
     found = {}
+    ports = {}
     with open(log) as output:
         for line in output:
             match = re.match(r"SLACK (\S+) (setup|hold) (\S+)$", line.strip())
             if match:
                 found[(match.group(1), match.group(2))] = float(match.group(3))
+            match = re.match(r"PORT (\S+) (setup|hold) (none|-?[0-9.]+)$", line.strip())
+            if match:
+                value = None if match.group(3) == "none" else float(match.group(3))
+                ports[(match.group(1), match.group(2))] = value
     missing = [(corner, check) for corner in corners for check in ("setup", "hold")
                if (corner, check) not in found]
-    if status != 0 or missing:
-        raise RuntimeError(f"{log}: exit {status}, no slack for {missing}")
-    return found
+    if status != 0 or missing or not ports:
+        raise RuntimeError(f"{log}: exit {status}, no slack for {missing}, {len(ports)} port lines")
+    return found, ports
+
+
+def compare_ports(project, written, limit):
+    """(count, differing, worst difference, its port) over every port and check."""
+    differing = []
+    worst = (0.0, "")
+    for key in sorted(set(project) | set(written)):
+        if key not in project or key not in written:
+            differing.append(key)
+            continue
+        one, other = project[key], written[key]
+        if one is None or other is None:
+            if one is not other:
+                differing.append(key)
+            continue
+        difference = other - one
+        if abs(difference) > abs(worst[0]):
+            worst = (difference, " ".join(key))
+        if abs(difference) > limit:
+            differing.append(key)
+    return len(set(project) | set(written)), differing, worst
 
 
 def main():
@@ -65,6 +94,7 @@ def main():
             sessions.append((mode, corner, source, sdc))
 
     results = {}
+    port_results = {}
     with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
         futures = {}
         for mode, corner, source, sdc in sessions:
@@ -72,8 +102,10 @@ def main():
             futures[pool.submit(run_session, tool, threads, (corner,), sdc, log)] = (mode, corner, source)
         for future in concurrent.futures.as_completed(futures):
             mode, corner, source = futures[future]
-            for (found_corner, check), slack in future.result().items():
+            found, ports = future.result()
+            for (found_corner, check), slack in found.items():
                 results[(mode, found_corner, check, source)] = slack
+            port_results[(mode, corner, source)] = ports
 
     figures = {}
     if options.signoff:
@@ -103,9 +135,19 @@ def main():
                 if abs(written - signoff) > options.limit:
                     failed.append(f"{mode} {corner} {check} against sign-off")
             lines.append(line)
+    for entry in options.modes:
+        mode, corner = entry.split("=", 1)[0].rsplit(".", 1)
+        count, differing, (difference, where) = compare_ports(
+            port_results[(mode, corner, "project")], port_results[(mode, corner, "written")], options.limit)
+        lines.append(f"{mode:<6} {corner:<6} ports: {count} port checks, {len(differing)} differ; "
+                     f"largest difference {difference:.3f} ps" + (f" ({where})" if where else ""))
+        if differing:
+            failed.append(f"{mode} {corner} ports ({', '.join(' '.join(key) for key in differing[:5])}"
+                          + (", ..." if len(differing) > 5 else "") + ")")
     against = "the project SDC and sign-off" if options.signoff else "the project SDC"
     verdict = (f"FAIL written SDC differs by more than {options.limit} ps: {', '.join(failed)}"
-               if failed else f"PASS written SDC within {options.limit} ps of {against} at each corner")
+               if failed else f"PASS written SDC within {options.limit} ps of {against} at each corner, "
+                              f"and of the project SDC at each port")
     lines.append(verdict)
 
     with open(options.report, "w") as target:

@@ -15,3 +15,16 @@ foreach corner $corners {
     puts [format "SLACK %s %s %.3f" $corner $check [expr { 1e12 * $worst }]]
   }
 }
+
+# Worst slack through each port, in ps, or "none" where no path runs
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -through $port -path_delay $side -group_path_count 1]
+    if { [llength $ends] == 0 } {
+      puts [format "PORT %s %s none" [get_full_name $port] $check]
+    } else {
+      puts [format "PORT %s %s %.3f" [get_full_name $port] $check \
+        [expr { 1e12 * [[lindex $ends 0] slack] }]]
+    }
+  }
+}
