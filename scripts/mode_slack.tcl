@@ -16,15 +16,15 @@ foreach corner $corners {
   }
 }
 
-# Worst slack through each port, in ps, or "none" where no path runs
+# Worst slack through each port, in ps, or "none" where no path runs: the
+# timer's slack at the port's pin, over every path group
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   foreach {check side} {setup max hold min} {
-    set ends [find_timing_paths -through $port -path_delay $side -group_path_count 1]
-    if { [llength $ends] == 0 } {
+    set slack [get_property $port slack_$side]
+    if { ![string is double -strict $slack] || abs($slack) > 1e20 } {
       puts [format "PORT %s %s none" [get_full_name $port] $check]
     } else {
-      puts [format "PORT %s %s %.3f" [get_full_name $port] $check \
-        [expr { 1e12 * [[lindex $ends 0] slack] }]]
+      puts [format "PORT %s %s %.3f" [get_full_name $port] $check $slack]
     }
   }
 }

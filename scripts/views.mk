@@ -11,7 +11,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 VIEWS_OUT     ?= $(BUILD)/views
 VIEWS_COMMIT  ?= $(VIEWS_ROOT)/views
 VIEWS_THREADS ?= 4
-VIEWS_JOBS    ?= 1
+VIEWS_JOBS    ?= 3
 
 # Only the tool that wrote a routed database can read it, so the abstract,
 # the netlists and the Liberty models are written by the layout rules' tool
@@ -237,7 +237,7 @@ $(VIEWS_MANIFEST): $(foreach level,$(VIEWS_LEVELS),$(VIEWS_LARGE_$(level))) $(VI
 # The layout rules rebuild the databases first; the views are then made in
 # a second pass, once their dates are final.
 views: jdu_slice-gds jdu_top-gds
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-files
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) -f $(firstword $(MAKEFILE_LIST)) views-files
 
 # Small text views for the repository, equal to the ones just built
 views-commit: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_SMALL_$(level)))
