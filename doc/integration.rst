@@ -11,10 +11,13 @@ the slices holds the lane FIFOs and completion skids. The core runs at
 The ports, word formats and registers are given in the interface document,
 and the design behind them in the specification.
 
-The block is not signed off. The open items that concern integration are
-the top's static drop, four LVS shorts at the slices' constant outputs, the
-idle power and the spread of the port registers' clock at the slow corner
-(sections 8 and 9, and ``signoff/pending``).
+Both levels are signed off: the whole sign-off runs of the slice and of
+the top end SIGNOFF PASS, and so do their release runs (release 1.1, run
+record 18). One point of the hand-off views concerns integration: the
+slice's Liberty views, which the top was laid out and signed off with, are
+characterised on the router's own parasitics and so are slower than the
+slice on sign-off's (section 11). The points that the project's files do
+not settle are listed in section 13.
 
 Every table of figures below was printed by
 ``python3 scripts/integration_figures.py`` from the routed databases, the
@@ -22,7 +25,8 @@ checks of ``make checks CHECKS_STAGE=final``, the run records and the
 sign-off settings and the reports of the whole sign-off runs. The script
 stops with an error when a source is missing or cannot be read. The figures
 are those of the slice's layout S14 and the top's layout T25, signed off by
-the whole runs S15s and T25s (release 1.0).
+the whole runs S16s and T26s (release 1.1; the earlier runs S15s and T25s
+of release 1.0 gave the same figures).
 
 1 Outline
 =========
@@ -264,14 +268,14 @@ fast    255.0       322.2     67.3    35.1           33,495     7,494
 ======= =========== ========= ======= ============== ========== =============
 
 The whole sign-off runs of each level read the register clock latency at the
-slow corner as below (runs S15s and T25s). The slices' clock pins are
+slow corner as below (runs S16s and T26s). The slices' clock pins are
 balanced so that their registers meet the top's mean arrival.
 
 ========= ========== ======= ============== ====
 Level     Latency ps Skew ps Port spread ps Run
 ========= ========== ======= ============== ====
-jdu_slice 239.0      52.3    46.6           S15s
-jdu_top   475.5      41.1    21.9           T25s
+jdu_slice 239.0      52.3    46.6           S16s
+jdu_top   475.5      41.1    21.9           T26s
 ========= ========== ======= ============== ====
 
 The hand-off Liberty written by ``make views`` gives the clock tree path
@@ -484,17 +488,17 @@ M9, at these positions.
 The static drop may reach 2% on each rail from the bumps to the cells. The
 slice takes 0.5% of it and the top 1.5%, and every macro counts as 1.2 mW.
 The percentages are of 0.7 V. The whole sign-off runs of the two levels
-(runs S15s and T25s) found the drop below, with the feed points of the bump
+(runs S16s and T26s) found the drop below, with the feed points of the bump
 pattern of section 8.2.
 
-========= ======== ===== ====== ======= ==========
-Level     Rail     Share Drop   Drop mV Run
-========= ======== ===== ====== ======= ==========
-jdu_slice VDD      0.5%  0.454% 3.18 mV S15s
-jdu_slice VSS      0.5%  0.418% 2.93 mV S15s
-jdu_top   VDD      1.5%  1.10%  7.73 mV T25s
-jdu_top   VSS      1.5%  1.16%  8.09 mV T25s
-========= ======== ===== ====== ======= ==========
+========= ==== ===== ====== ======= ====
+Level     Rail Share Drop   Drop mV Run
+========= ==== ===== ====== ======= ====
+jdu_slice VDD  0.5%  0.454% 3.18 mV S16s
+jdu_slice VSS  0.5%  0.418% 2.93 mV S16s
+jdu_top   VDD  1.5%  1.10%  7.73 mV T26s
+jdu_top   VSS  1.5%  1.16%  8.09 mV T26s
+========= ==== ===== ====== ======= ====
 
 The 2% counts from the bumps, so any drop in the package and above the
 bumps is outside it.
@@ -518,7 +522,7 @@ idle   4106 to 5218 0.38       0.14          3.87  119.31 4.40
 
 The standard-cell power at full load and idle is summarized below, with the
 workload power that the whole sign-off runs of the two levels reported
-(runs S15s and T25s). Idle power must be at most 15% of full load, and is
+(runs S16s and T26s). Idle power must be at most 15% of full load, and is
 8.68% of it on run T25.
 
 =============================== ===== ================== ========================================
@@ -526,8 +530,8 @@ Case                            mW    Share              Note
 =============================== ===== ================== ========================================
 full load                       50.64                    2600 jobs, 4945 issue words, 4802 cycles
 idle                            4.40  8.68% of full load PASS
-workload, sign-off of jdu_slice 34.6                     run S15s
-workload, sign-off of jdu_top   198.5                    run T25s
+workload, sign-off of jdu_slice 34.6                     run S16s
+workload, sign-off of jdu_top   198.5                    run T26s
 =============================== ===== ================== ========================================
 
 The Macro group comes from the kit's Liberty of ``fakeregfile_64x64`` and
@@ -620,7 +624,7 @@ than sign-off's (on the slice, 15% more on average over all nets, layout
 S14); their arcs are therefore slower than the block on sign-off's
 parasitics. The SPEF is extracted by OpenROAD from the DEF, with the kit's
 cut resistances, as sign-off extracts it: on layouts S14 and T25 it equals
-the parasitics of runs S15s and T25s line for line.
+the parasitics of runs S16s and T26s line for line.
 
 The SDCs refer to nothing outside themselves. Each holds one mode at one
 corner: every budget is the project's budget plus the clock arrival at its
@@ -631,7 +635,10 @@ delay that ignores clock latency; its budget is written as it stands. The
 numbers hold for this layout only. Each SDC must time the block within half
 a picosecond of the project's constraints of its mode and corner
 (``sdc_check.rpt``), and ``make views-sdc-signoff`` holds each to the worst
-slack that the level's whole sign-off run reported. Both sessions read the
+slack that the level's whole sign-off run reported. On runs S16s and T26s
+every written SDC gave sign-off's worst setup and hold slack of its mode
+and corner exactly, to the reported 0.001 ps (run record 18). Both
+sessions read the
 kit's sequential libraries with the clock gates' conditional falling arc
 made unconditional (``scripts/timer_library.py``): with the kit's own, the
 timer passes no rising edge through a clock gate whose test enable shift

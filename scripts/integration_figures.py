@@ -413,7 +413,7 @@ def clocks(top, slice_):
 # Power
 # ----------------------------------------------------------------------------
 # Whole sign-off runs whose reports the tables read
-SIGNOFF_RUNS = {"jdu_slice": "S15s", "jdu_top": "T25s"}
+SIGNOFF_RUNS = {"jdu_slice": "S16s", "jdu_top": "T26s"}
 
 
 def signoff_figures(level):
@@ -467,6 +467,19 @@ def power():
 # ----------------------------------------------------------------------------
 # IR drop and bumps
 # ----------------------------------------------------------------------------
+def rail_drop(level, rail, supply):
+    # Worst node of the rail, in mV
+    name = f"build/signoff/{level}/ir/{rail}.voltage.csv"
+    lines = read(name).splitlines()
+    header = lines[0].split(",") if lines else []
+    if "Voltage" not in header or len(lines) < 2:
+        raise Missing(f"{name}: no voltages")
+    column = header.index("Voltage")
+    volts = [number(line.split(",")[column], name) for line in lines[1:]]
+    worst = supply - min(volts) if rail == "VDD" else max(volts)
+    return worst * 1000.0
+
+
 def ir_drop(top):
     limits = {}
     for level in ("jdu_slice", "jdu_top"):
@@ -480,10 +493,13 @@ def ir_drop(top):
     rows = []
     for level in ("jdu_slice", "jdu_top"):
         figures = signoff_figures(level)
-        rows.append([level, "VDD, VSS", f"{limits[level][0]}%", f"{figures['ir_drop_pct']:.3f}%",
-                     f"{figures['ir_drop_mv']:.1f} mV", "", f"run {SIGNOFF_RUNS[level]}"])
-    table(f"Static IR drop, sign-off runs of each level; every macro counts as "
-          f"{limits['jdu_top'][1]} mW", ["Level", "Rail", "Share", "Drop", "Drop mV", "Peak at", "Record"], rows)
+        supply = figures["ir_drop_mv"] / figures["ir_drop_pct"] / 10.0
+        for rail in ("VDD", "VSS"):
+            drop = rail_drop(level, rail, supply)
+            rows.append([level, rail, f"{limits[level][0]}%", f"{drop / supply / 10.0:#.3g}%",
+                         f"{drop:#.3g} mV", SIGNOFF_RUNS[level]])
+    table(f"Static IR drop by rail, sign-off runs of each level; every macro counts as "
+          f"{limits['jdu_top'][1]} mW", ["Level", "Rail", "Share", "Drop", "Drop mV", "Run"], rows)
 
     path = ROOT / "scripts/bump_sources.py"
     if not path.is_file():
