@@ -49,6 +49,8 @@ T25     top       final        +30.2    0      +16.2  n/a       0     6,439    `
 S14s    slice     sign-off     +19.4    0      +8.9   n/a       0     4,160    ``17_release.rst``
 S15s    slice     sign-off     +19.4    0      +8.9   n/a       0     4,160    ``17_release.rst``
 T25s    top       sign-off     +30.7    0      +15.9  n/a       0     6,465    ``17_release.rst``
+S16s    slice     sign-off     +19.4    0      +8.9   n/a       0     4,160    ``18_plain_budgets.rst``
+T26s    top       sign-off     +30.7    0      +15.9  n/a       0     6,465    ``18_plain_budgets.rst``
 ======= ========= ============ ======== ====== ====== ========= ===== ======== ==========================
 
 From the clock tree on, setup is read in function mode (``scan_en`` held

@@ -19,68 +19,69 @@ crossbar (light blue). Grey cells are buffers and other cells outside the
 units. It is written by `make images`, with the routed pictures in
 `doc/images/`.
 
-Both levels are signed off. The slice's whole sign-off run S15s, on layout
-S14, ends SIGNOFF PASS with 29 checks passing, and the top's whole run T25s,
-on layout T25, ends SIGNOFF PASS with 30. Both runs were made with
-`--record` on databases that `make` rebuilds from the committed files. The
-release runs of both levels (`--release`) also pass, with 30 and 31 checks,
-and make release 1.0 (git tag `release-1.0`, run record 17).
+Both levels are signed off. The slice's whole sign-off run S16s, on layout
+S14, ends SIGNOFF PASS with 29 checks passing, and the top's whole run T26s,
+on layout T25, ends SIGNOFF PASS with 30. Both runs were made by
+`make signoff` from a clean clone, with `--record`. The release runs of
+both levels (`--release`) also pass, with 30 and 31 checks, and make
+release 1.1 (git tag `release-1.1`, run record 18). Release 1.1 is release
+1.0 (run record 17) with hand-off SDCs that hold plain port budgets and
+time as sign-off does; the layouts and every signed-off figure are
+unchanged.
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-figure and the run that made it. The figures come from the files of commit `c925c44`, which the release
-commit changes only in documents, records and scripts that read results;
+figure and the run that made it. The figures come from the files of commit
+`0a27cef`, which the release commit changes only in documents and records;
 run records are in `runs/`, and `runs/signoff.csv` holds the figures of the
 whole sign-off runs of both levels (`--record`). The project's own checks
 were run by `make checks CHECKS_STAGE=final` on layouts S14 and T25, read
-with the extraction of runs S15s and T25s.
+with the extraction of runs S16s and T26s.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, ingress to stage-0 issue | at most 11 cycles | 10 | bench `latency`, runs S15s, T25s |
-| Slice rate | at least 1,000 ops per 1,000 cycles | 1,000 | bench `rate`, runs S15s, T25s |
-| Peak issue rate | at least 2,000 words per 1,000 cycles | 2,000 | bench `peak`, runs S15s, T25s |
-| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | runs S15s, T25s |
-| Mutants | 26 of 30 | slice 26, top 27 | runs S15s, T25s |
-| Setup and hold, slice, all corners and modes | slack at least 0 | +19.4 ps, +8.9 ps | sign-off, run S15s |
-| Setup and hold, top, all corners and modes | slack at least 0 | +30.7 ps, +15.9 ps | sign-off, run T25s |
+| Latency, ingress to stage-0 issue | at most 11 cycles | 10 | bench `latency`, runs S16s, T26s |
+| Slice rate | at least 1,000 ops per 1,000 cycles | 1,000 | bench `rate`, runs S16s, T26s |
+| Peak issue rate | at least 2,000 words per 1,000 cycles | 2,000 | bench `peak`, runs S16s, T26s |
+| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | runs S16s, T26s |
+| Mutants | 26 of 30 | slice 26, top 27 | runs S16s, T26s |
+| Setup and hold, slice, all corners and modes | slack at least 0 | +19.4 ps, +8.9 ps | sign-off, run S16s |
+| Setup and hold, top, all corners and modes | slack at least 0 | +30.7 ps, +15.9 ps | sign-off, run T26s |
 | Setup and hold, flat through both levels | slack at least 0 | setup +30.3 ps (slow), hold +8.9 ps (fast), clock-gate enables +123.1 ps (slow) | `make checks`, run T25 |
 | Skew, insertion delay, flat | 100 ps, 595 ps | 80.3 ps, 515.4 ps (slow) | `make checks`, run T25 |
 | Port-register spread, flat | 55.6 ps (5% of the period) | 41.2 ps slow, 35.8 typical, 35.1 fast | `make checks`, run T25 |
-| Static IR drop, slice share | 0.5% | 0.454% VDD, 0.418% VSS (3.18 and 2.93 mV) | sign-off, run S15s |
-| Static IR drop, top share | 1.5% | 1.10% VDD, 1.16% VSS (7.73 and 8.09 mV) | sign-off, run T25s |
+| Static IR drop, slice share | 0.5% | 0.454% VDD, 0.418% VSS (3.18 and 2.93 mV) | sign-off, run S16s |
+| Static IR drop, top share | 1.5% | 1.10% VDD, 1.16% VSS (7.73 and 8.09 mV) | sign-off, run T26s |
 | Idle standard-cell power | at most 15% of full load | 8.68% (4.40 mW against 50.64 mW) | `make checks`, run T25 |
-| Slice outline | at most 9,750 um2 | 98.6 um by 98.8 um, 9,744 um2 | run S15s |
-| Top outline | at most 71,100 um2 | 486.6 um by 146.1 um, 71,077 um2 | run T25s |
-| Clock latency at the ports, sign-off | | slice 239.0 ps, top 475.5 ps (slow) | runs S15s, T25s |
+| Slice outline | at most 9,750 um2 | 98.6 um by 98.8 um, 9,744 um2 | run S16s |
+| Top outline | at most 71,100 um2 | 486.6 um by 146.1 um, 71,077 um2 | run T26s |
+| Clock latency at the ports, sign-off | | slice 239.0 ps, top 475.5 ps (slow) | runs S16s, T26s |
 | Slice utilization | 52% at the floorplan, within 1 point | 51.52% (55.06% routed) | `make checks`, run S14 |
-| Slice size | about 24,000 cells | 22,303 synthesized, 25,639 in the layout | run S15s |
-| Top's own size | planned 28,000 synthesized (specification, section 10) | 27,997 synthesized, 43,488 in the layout | `make synth`, run T25s |
+| Slice size | about 24,000 cells | 22,303 synthesized, 25,639 in the layout | run S16s |
+| Top's own size | planned 28,000 synthesized (specification, section 10) | 27,997 synthesized, 43,488 in the layout | `make synth`, run T26s |
 | SLVT share | at most 25% per level | 0.49% slice, 9.53% top | `make checks` |
 | Withdrawn 128x64 macro | none | none | netlist check in `make synth` |
 
 ## Open items
 
-The sign-off command's own checks have no row in `signoff/pending`; it
-holds one row of the project's own, the first item below. The following
-were not done, not checked or found open at the release.
+`signoff/pending` is empty: no check of the sign-off command and none of
+the project's own is open. The following were not done, not checked or
+found open at the release.
 
-- The written SDCs of the hand-off views time function mode as sign-off
-  does within 4.2 ps, but in OpenROAD the shift-mode SDCs read setup up to
-  452 ps better than the project's. That timer finds no path from some
-  inputs whose budgets they write against a register clock pin
-  (`make views-sdc-signoff` fails, run record 17); the router's own timer
-  applies them.
-- `make signoff` was not timed from a clean checkout in one go; its parts
-  were timed separately (below).
-- Read flat on the flow's own extraction, the lane grants into the far
-  slices come out up to 60 ps slower than through the slice's timing view,
-  and the top's setup through them reads -0.5 ps (run T25). The flat checks
-  read sign-off's extraction, on which the worst flat setup slack is
-  +30.3 ps; the cause of the gap was not traced (run record 16).
-- The slice's five surviving mutants and the top's three stay as listed in
-  run record 11; each changes no port behaviour that the interface fixes.
+- The slice's Liberty views, which the top was laid out and signed off
+  with, are characterised on the router's own parasitics, which read 15%
+  more capacitance than sign-off's on the same DEF (`tools/README.rst`).
+  Their arcs are therefore slower than the slice on sign-off's parasitics.
+  Writing them from sign-off's parasitics would need the top laid out and
+  signed off again. The flat checks, which read both levels' netlists with
+  sign-off's parasitics, give +30.3 ps of setup and +8.9 ps of hold.
+- The slice's five surviving mutants (run record 11) and the top's five
+  (run record 18, section 7) change no port behaviour that the interface
+  fixes. The top's mutant 92 changes only the order of completions of
+  different lanes, which the interface leaves free. The interface gives no
+  fairness bound between the lane groups of a completion pipe, so no test
+  of the interface can kill that mutant.
 
 ## Using it
 
@@ -103,22 +104,25 @@ slice and proves the placed netlist equal to its RTL. It then routes the
 slice to GDS and writes its views, which the top's early run reads. Last,
 it runs the early sign-off of constraints and taps at both levels. The
 function checks of the two levels run side by side. `make ci` took 16 to 18
-minutes in a clean clone. CI runs `bash .ci/run`, which installs what the
+minutes in a clean clone on the earlier machine, and 11 minutes 27 seconds
+on a machine of 15 cores (run record 18). CI runs `bash .ci/run`, which installs what the
 project uses and sets `TMPDIR=/tmp` and `QT_QPA_PLATFORM=offscreen` before
 `make ci`. Outside the project's own workspace the lock check is N/A, since
 the locked originals that it compares with are kept outside the repository.
 
 `make signoff` builds everything from a clean checkout (SRAM set, synthesis,
 layout of both levels, hand-off views), runs the whole sign-off of the slice
-and then of the top with `--record`, and runs the project's own checks. The
+and then of the top with `--record`, times the written SDCs against both
+runs (`make views-sdc-signoff`), and runs the project's own checks. The
 slice's whole run must come before the top's, because the top's run reads
 the slice's report. The whole runs write their figures to
 `runs/signoff.csv`, which is committed. `make signoff` cannot run with `CI`
-set, because the sign-off command refuses to record there. It was not timed
-from a clean checkout in one go. On this machine its parts took about
-4 minutes for the slice's layout, 16 for the top's, 4 for the views,
-27 for the slice's whole run at 6 cores (`-j 6`), 58 for the top's at 8,
-and 50 for the checks, which ran beside the top's release run.
+set, because the sign-off command refuses to record there. From a clean
+clone on a machine of 15 cores it took 1 hour 50 minutes at `THREADS=8`
+(run record 18). The SRAM set, synthesis and both layouts took 10 minutes,
+the views 6, the slice's whole run 11, the top's 36, the SDC comparison
+with sign-off 6 and the checks 40. The release runs of both levels ran
+beside it.
 
 `THREADS` (4 by default) sets the cores of each sign-off run. Synthesis,
 every layout stage, the equivalence check and the project's checks use four
@@ -162,7 +166,7 @@ SIGNOFF PASS of the sign-off command signs a level off.
 |---|---|---|
 | sign-off command (`signoff`) | PATH | every sign-off target |
 | OpenROAD-flow-scripts with ASAP7 | `$FLOW_HOME`, `/opt/orfs/flow` when unset | the SRAM set, layout, views and checks |
-| OpenROAD, OpenSTA | `openroad`, `sta` on PATH | the floorplan check, pictures and the project's checks |
+| OpenROAD, OpenSTA | `openroad`, `sta` on PATH | the floorplan check, pictures, the hand-off SPEF and SDCs, and the project's checks |
 | KLayout and its Python module | `$PYTHON_EXE`, `python3` when unset | the GDS merge and `make images` |
 | Verilator | PATH | the sign-off command's benches |
 | tclsh, Python 3 | PATH | the SRAM set and scripts |
