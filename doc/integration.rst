@@ -15,8 +15,8 @@ Both levels are signed off: the whole sign-off runs of the slice and of
 the top end SIGNOFF PASS, and so do their release runs (release 1.1, run
 record 18). One point of the hand-off views concerns integration: the
 slice's Liberty views, which the top was laid out and signed off with, are
-characterised on the router's own parasitics and so are slower than the
-slice on sign-off's (section 11). The points that the project's files do
+characterised on the router's own parasitics, and their arcs differ from
+the slice on sign-off's parasitics by up to 8.1 ps (section 11). The points that the project's files do
 not settle are listed in section 13.
 
 Every table of figures below was printed by
@@ -621,8 +621,11 @@ The Liberty arcs are taken with ``scan_en`` free, so one file covers both
 modes. They are the views that the top was laid out and signed off with,
 characterised on the router's own extraction, which reads more capacitance
 than sign-off's (on the slice, 15% more on average over all nets, layout
-S14); their arcs are therefore slower than the block on sign-off's
-parasitics. The SPEF is extracted by OpenROAD from the DEF, with the kit's
+S14). Written again on sign-off's parasitics (``make
+views-liberty-spread``, run record 18), the slice's views give
+clock-to-output up to 7.6 ps shorter at the slow corner and 2.7 ps at the
+fast one, setup requirements up to 8.1 ps longer and hold requirements up
+to 2.8 ps longer, which is within the top's margins. The SPEF is extracted by OpenROAD from the DEF, with the kit's
 cut resistances, as sign-off extracts it: on layouts S14 and T25 it equals
 the parasitics of runs S16s and T26s line for line.
 

@@ -246,7 +246,35 @@ with the extraction of runs S16s and T26s. Every figure equals run record
    PASS utilization jdu_slice: 51.52% of 9322.3 um2 at the floorplan (52% planned, within 1 point)
    PASS utilization jdu_slice: 55.06% routed, reported only
 
-7 Top mutants
+7 Slice views on sign-off's parasitics
+======================================
+
+The slice's timing views are written on the router's parasitics, which read
+15% more capacitance than sign-off's. ``make views-liberty-spread`` writes
+them again, by the same script and session, on the SPEF that OpenROAD
+extracts as sign-off does, and compares the two views arc by arc at the
+first entry of each table (``scripts/liberty_spread.py``, which fails on a
+view without tables or with another time unit). The figures below are the
+new view minus the hand-off view, in ps, over 2,992 tables at each corner:
+
+.. code-block:: text
+
+   corner timing type     mean      min      max
+   slow   rising_edge    -2.28    -7.62     0.46
+   slow   setup_rising   -0.09    -6.71     8.08
+   slow   hold_rising    -0.10    -7.95     2.76
+   fast   rising_edge    -0.29    -2.67     1.15
+   fast   setup_rising    0.04    -2.85     6.80
+   fast   hold_rising    -0.34    -7.05     1.46
+
+Against the hand-off views, a top timed with views on sign-off's
+parasitics could lose up to about 8.5 ps of setup at the slow corner and
+4.1 ps of hold at the fast one at the slice's pins, against the margins of
++30.7 ps and +15.9 ps of run T26s. The flat checks (section 6) read both
+netlists with sign-off's parasitics and give +30.3 ps and +8.9 ps. The
+views stay as the top was signed off with them.
+
+8 Top mutants
 =============
 
 Run T26s catches 27 of the 30 mutants of the top's draw and 18 of the 20 of
@@ -291,24 +319,22 @@ completion pipe, and with mutant 92 a host that stalls in a chosen pattern
 could starve one group. A test that kills 92 would need such a bound in
 the interface first, so the mutant stays a survivor.
 
-8 Continuous integration
+9 Continuous integration
 ========================
 
 ``bash .ci/run`` ran from another clean clone of commit ``0a27cef`` with an
 empty ``HOME`` and only ``PATH`` set, beside the layouts of ``make signoff``,
 and passed in 687 s (11 min 27 s).
 
-9 Open
-======
+10 Open
+=======
 
 - The slice's Liberty views, which the top was laid out and signed off
-  with, are characterised on the router's own parasitics, which read 15%
-  more capacitance than OpenROAD's on the same DEF; their arcs are slower
-  than the slice on sign-off's parasitics. The hand-off Liberty is
-  therefore pessimistic against sign-off's timing of the slice. Writing it
-  from OpenROAD's parasitics changes the views that the top was signed off
+  with, are characterised on the router's own parasitics, and differ from
+  views on sign-off's parasitics by up to 8.1 ps (section 7). Writing them
+  from sign-off's parasitics changes the views that the top was signed off
   with, and needs the top laid out and signed off again.
 - The slice's five surviving mutants stay as listed in run record 11, and
-  the top's five as listed in section 7. The interface gives no fairness
+  the top's five as listed in section 8. The interface gives no fairness
   bound between the lane groups of a completion pipe, so the top's mutant
   92 cannot be killed by a test of the interface as it stands.

@@ -22,7 +22,7 @@ VIEWS_JOBS    ?= 3
 VIEWS_TOOL  ?= $(or $(LAYOUT_TOOL),openroad)
 VIEWS_TIMER ?= openroad
 
-.PHONY: views views-files views-commit views-manifest views-sdc-check views-sdc-signoff
+.PHONY: views views-files views-commit views-manifest views-sdc-check views-sdc-signoff views-liberty-spread
 
 # ----------------------------------------------------------------------------
 # Corners, libraries and parasitics
@@ -226,6 +226,31 @@ $(VIEWS_OUT)/%/sdc_signoff.rpt: $(BUILD)/signoff/%/report.json $(VIEWS_HOME)/com
 	  python3 $(VIEWS_HOME)/compare_sdc.py --jobs $(VIEWS_JOBS) --signoff $< $@.tmp \
 	  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_TIMING_CORNERS), \
 	    $(mode).$(corner)=constraints/$*.$(mode).sdc:$(VIEWS_OUT)/$*/$*.$(mode).$(corner).sdc))
+	mv $@.tmp $@
+
+# The slice's timing views written again on OpenROAD's parasitics, as
+# sign-off extracts them, and compared arc by arc with the hand-off views,
+# which take the router's
+VIEWS_SPREAD := $(VIEWS_OUT)/spread
+
+views-liberty-spread: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SPREAD)/jdu_slice_$(corner).rpt)
+	for report in $^; do echo "$$report"; cat "$$report"; done
+
+# $(call views_spread_lib,CORNER)
+define views_spread_lib
+$(VIEWS_SPREAD)/jdu_slice_$(1).lib: $(call views_results,jdu_slice)/6_final.odb $(call views_results,jdu_slice)/6_final.sdc \
+                                    $(call views_spef,jdu_slice,$(1)) $(VIEWS_ROOT)/flow/write_views.tcl
+	mkdir -p $(VIEWS_SPREAD)/logs
+	DESIGN_NAME=jdu_slice VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS_SPREAD) VIEW_WORK=$(VIEWS_SPREAD)/work \
+	  VIEW_SDC=$(call views_results,jdu_slice)/6_final.sdc VIEW_SPEF=$(call views_spef,jdu_slice,$(1)) \
+	  $(call views_model_env,jdu_slice) \
+	  $$(call views_run,$(VIEWS_ROOT)/flow/write_views.tcl,$(VIEWS_SPREAD)/logs/lib_$(1).log)
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_spread_lib,$(corner))))
+
+$(VIEWS_SPREAD)/jdu_slice_%.rpt: $(VIEWS_OUT)/jdu_slice/jdu_slice_%.lib $(VIEWS_SPREAD)/jdu_slice_%.lib \
+                                 $(VIEWS_HOME)/liberty_spread.py
+	python3 $(VIEWS_HOME)/liberty_spread.py $(wordlist 1,2,$^) > $@.tmp
 	mv $@.tmp $@
 
 views-manifest: $(VIEWS_MANIFEST)

@@ -72,12 +72,16 @@ found open at the release.
 - The slice's Liberty views, which the top was laid out and signed off
   with, are characterised on the router's own parasitics, which read 15%
   more capacitance than sign-off's on the same DEF (`tools/README.rst`).
-  Their arcs are therefore slower than the slice on sign-off's parasitics.
-  Writing them from sign-off's parasitics would need the top laid out and
-  signed off again. The flat checks, which read both levels' netlists with
+  Written again on sign-off's parasitics (`make views-liberty-spread`, run
+  record 18), clock-to-output comes out up to 7.6 ps shorter at the slow
+  corner and 2.7 ps at the fast one, setup requirements up to 8.1 ps
+  longer and hold requirements up to 2.8 ps longer. That is less than the
+  top's margins of +30.7 ps setup and +15.9 ps hold (T26s). Writing the
+  views from sign-off's parasitics would need the top laid out and signed
+  off again. The flat checks, which read both levels' netlists with
   sign-off's parasitics, give +30.3 ps of setup and +8.9 ps of hold.
 - The slice's five surviving mutants (run record 11) and the top's five
-  (run record 18, section 7) change no port behaviour that the interface
+  (run record 18, section 8) change no port behaviour that the interface
   fixes. The top's mutant 92 changes only the order of completions of
   different lanes, which the interface leaves free. The interface gives no
   fairness bound between the lane groups of a completion pipe, so no test
@@ -139,6 +143,7 @@ below. A target builds whatever earlier results it needs.
 | `make gds` | both levels routed to GDS, the slice's views |
 | `make views` | hand-off views of both levels in `build/views` |
 | `make views-commit` | the small hand-off views copied into `views/` |
+| `make views-liberty-spread` | the slice's timing views written again on sign-off's parasitics and compared arc by arc with the hand-off views |
 | `make early` | the early sign-off of both levels, the slice on its placed DEF and the top on its netlist |
 | `make bench`, `make mutants` | the sign-off command's bench or mutant checks of both levels |
 | `make checks` | the project's own checks on the placed levels, after `make place` |
