@@ -271,8 +271,15 @@ Against the hand-off views, a top timed with views on sign-off's
 parasitics could lose up to about 8.5 ps of setup at the slow corner and
 4.1 ps of hold at the fast one at the slice's pins, against the margins of
 +30.7 ps and +15.9 ps of run T26s. The flat checks (section 6) read both
-netlists with sign-off's parasitics and give +30.3 ps and +8.9 ps. The
-views stay as the top was signed off with them.
+netlists with sign-off's parasitics and give +30.3 ps and +8.9 ps.
+
+The sign-off command's slack check was also run on layout T25 with the new
+views in place of the hand-off ones (``signoff run ... --only slack`` on a
+copy of the top's configuration that names them, which is not committed).
+All 42 items give the figures of run T26s (setup +30.680 ps, hold
++15.885 ps) except the slices' minimum period, which improves by up to
+6.9 ps, and their pulse width, which moves by under 0.1 ps. The views stay
+as the top was signed off with them.
 
 8 Top mutants
 =============

@@ -75,8 +75,9 @@ found open at the release.
   Written again on sign-off's parasitics (`make views-liberty-spread`, run
   record 18), clock-to-output comes out up to 7.6 ps shorter at the slow
   corner and 2.7 ps at the fast one, setup requirements up to 8.1 ps
-  longer and hold requirements up to 2.8 ps longer. That is less than the
-  top's margins of +30.7 ps setup and +15.9 ps hold (T26s). Writing the
+  longer and hold requirements up to 2.8 ps longer. The sign-off command's
+  slack check on the top with those views gives the setup and hold slack
+  of run T26s unchanged (run record 18, section 7). Writing the
   views from sign-off's parasitics would need the top laid out and signed
   off again. The flat checks, which read both levels' netlists with
   sign-off's parasitics, give +30.3 ps of setup and +8.9 ps of hold.
