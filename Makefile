@@ -56,6 +56,7 @@ SLICE_DEF := $(BUILD)/jdu_slice/results/asap7/jdu_slice/base/3_place.def
 
 early: jdu_slice-views $(BUILD)/jdu_top/synth/synth.v
 	signoff run signoff/jdu_slice.toml --early $(SLICE_DEF) --out $(BUILD)/signoff_early_jdu_slice
+	$(MAKE) views-slice-liberty
 	signoff run signoff/jdu_top.toml --early $(BUILD)/jdu_top/synth/synth.v --out $(BUILD)/signoff_early_jdu_top
 
 # Pictures of the levels for the README and the records (committed, made

@@ -22,7 +22,7 @@ VIEWS_JOBS    ?= 3
 VIEWS_TOOL  ?= $(or $(LAYOUT_TOOL),openroad)
 VIEWS_TIMER ?= openroad
 
-.PHONY: views views-files views-commit views-manifest views-sdc-check views-sdc-signoff views-liberty-spread
+.PHONY: views views-files views-commit views-manifest views-sdc-check views-sdc-signoff views-liberty-spread views-slice-liberty
 
 # ----------------------------------------------------------------------------
 # Corners, libraries and parasitics
@@ -127,6 +127,19 @@ $(VIEWS_TIMER_LIBS)/%.lib: $(VIEWS_KIT_LIBS)/%.lib $(VIEWS_HOME)/timer_library.p
 	mkdir -p $(@D)
 	python3 $(VIEWS_HOME)/timer_library.py $< $@
 
+# $(call views_liberty,LEVEL,CORNER)
+define views_liberty
+$(VIEWS_OUT)/$(1)/$(1)_$(2).lib: $(call views_results,$(1))/6_final.odb $(call views_results,$(1))/6_final.sdc \
+                                 $(call views_spef,$(1),$(2)) $(call views_slice_lib,$(1),$(2)) \
+                                 $(VIEWS_ROOT)/flow/write_views.tcl $(VIEWS_HOME)/view_header.py
+	mkdir -p $(VIEWS_OUT)/$(1)/logs
+	DESIGN_NAME=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_OUT)/$(1) VIEW_WORK=$(VIEWS_OUT)/$(1)/work \
+	  VIEW_SDC=$(call views_results,$(1))/6_final.sdc VIEW_SPEF=$(call views_spef,$(1),$(2)) \
+	  $(call views_model_env,$(1)) \
+	  $$(call views_run,$(VIEWS_ROOT)/flow/write_views.tcl,$(VIEWS_OUT)/$(1)/logs/lib_$(2).log)
+	$(VIEWS_HEADER) $$@ $(VIEWS_RULE)
+endef
+
 # ----------------------------------------------------------------------------
 # Views of one level
 # ----------------------------------------------------------------------------
@@ -152,18 +165,10 @@ $(VIEWS_OUT)/$(1)/$(1).lef: $(call views_results,$(1))/6_final.odb $(VIEWS_ROOT)
 	$(VIEWS_HEADER) $$@ $(VIEWS_RULE)
 
 # One session for each corner. The arcs are taken with the flow's own
-# constraints, whose scan enable is free, so that they hold both modes.
-# The models are the ones that the top was laid out and signed off with:
-# they take the flow's own parasitics, from the router's extraction.
-$(VIEWS_OUT)/$(1)/$(1)_%.lib: $(call views_results,$(1))/6_final.odb $(call views_results,$(1))/6_final.sdc \
-                              $(call views_results,$(1))/6_final.spef $(call views_slice_lib,$(1),%) \
-                              $(VIEWS_ROOT)/flow/write_views.tcl $(VIEWS_HOME)/view_header.py
-	mkdir -p $(VIEWS_OUT)/$(1)/logs
-	DESIGN_NAME=$(1) VIEW_CORNER=$$* VIEWS_DIR=$$(@D) VIEW_WORK=$$(@D)/work \
-	  VIEW_SDC=$(call views_results,$(1))/6_final.sdc VIEW_SPEF=$(call views_results,$(1))/6_final.spef \
-	  $(call views_model_env,$(1)) \
-	  $$(call views_run,$(VIEWS_ROOT)/flow/write_views.tcl,$$(@D)/logs/lib_$$*.log)
-	$(VIEWS_HEADER) $$@ $(VIEWS_RULE)
+# constraints, whose scan enable is free, so that they hold both modes, and
+# on the parasitics as sign-off extracts them. The flow's own views, which
+# the top was laid out with, take the router's extraction instead.
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty,$(1),$(corner))))
 
 $(VIEWS_OUT)/$(1)/$(1).v $(VIEWS_OUT)/$(1)/$(1).pg.v &: $(call views_results,$(1))/6_final.odb \
                                                         $(VIEWS_ROOT)/flow/write_netlists.tcl
@@ -228,30 +233,22 @@ $(VIEWS_OUT)/%/sdc_signoff.rpt: $(BUILD)/signoff/%/report.json $(VIEWS_HOME)/com
 	    $(mode).$(corner)=constraints/$*.$(mode).sdc:$(VIEWS_OUT)/$*/$*.$(mode).$(corner).sdc))
 	mv $@.tmp $@
 
-# The slice's timing views written again on OpenROAD's parasitics, as
-# sign-off extracts them, and compared arc by arc with the hand-off views,
-# which take the router's
-VIEWS_SPREAD := $(VIEWS_OUT)/spread
+# The slice's flow views, on the router's extraction, compared arc by arc
+# with its hand-off views
+VIEWS_SPREAD     := $(VIEWS_OUT)/spread
+VIEWS_FLOW_SLICE := $(BUILD)/jdu_slice/views
 
 views-liberty-spread: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SPREAD)/jdu_slice_$(corner).rpt)
 	for report in $^; do echo "$$report"; cat "$$report"; done
 
-# $(call views_spread_lib,CORNER)
-define views_spread_lib
-$(VIEWS_SPREAD)/jdu_slice_$(1).lib: $(call views_results,jdu_slice)/6_final.odb $(call views_results,jdu_slice)/6_final.sdc \
-                                    $(call views_spef,jdu_slice,$(1)) $(VIEWS_ROOT)/flow/write_views.tcl
-	mkdir -p $(VIEWS_SPREAD)/logs
-	DESIGN_NAME=jdu_slice VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS_SPREAD) VIEW_WORK=$(VIEWS_SPREAD)/work \
-	  VIEW_SDC=$(call views_results,jdu_slice)/6_final.sdc VIEW_SPEF=$(call views_spef,jdu_slice,$(1)) \
-	  $(call views_model_env,jdu_slice) \
-	  $$(call views_run,$(VIEWS_ROOT)/flow/write_views.tcl,$(VIEWS_SPREAD)/logs/lib_$(1).log)
-endef
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_spread_lib,$(corner))))
-
-$(VIEWS_SPREAD)/jdu_slice_%.rpt: $(VIEWS_OUT)/jdu_slice/jdu_slice_%.lib $(VIEWS_SPREAD)/jdu_slice_%.lib \
+$(VIEWS_SPREAD)/jdu_slice_%.rpt: $(VIEWS_FLOW_SLICE)/jdu_slice_%.lib $(VIEWS_OUT)/jdu_slice/jdu_slice_%.lib \
                                  $(VIEWS_HOME)/liberty_spread.py
+	mkdir -p $(@D)
 	python3 $(VIEWS_HOME)/liberty_spread.py $(wordlist 1,2,$^) > $@.tmp
 	mv $@.tmp $@
+
+# The slice's hand-off timing views alone, which the top's sign-off reads
+views-slice-liberty: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/jdu_slice/jdu_slice_$(corner).lib)
 
 views-manifest: $(VIEWS_MANIFEST)
 

@@ -24,13 +24,13 @@ sdc  = ["constraints/jdu_top.shift.sdc"]
 name  = "fakeregfile_64x64"
 model = ["sram/fakeregfile_64x64.v"]
 
-# The placed partition
+# The placed partition, timed by its hand-off views (on sign-off's parasitics)
 [[macro]]
 name = "jdu_slice"
 lef  = "build/jdu_slice/views/jdu_slice.lef"
 gds  = "build/jdu_slice/results/asap7/jdu_slice/base/6_final.gds"
 report = "build/signoff/jdu_slice/report.json"
-lib  = { slow = "build/jdu_slice/views/jdu_slice_slow.lib", typical = "build/jdu_slice/views/jdu_slice_typ.lib", fast = "build/jdu_slice/views/jdu_slice_fast.lib" }
+lib  = { slow = "build/views/jdu_slice/jdu_slice_slow.lib", typical = "build/views/jdu_slice/jdu_slice_typ.lib", fast = "build/views/jdu_slice/jdu_slice_fast.lib" }
 
 # Scan
 [[inserted]]
