@@ -12,12 +12,10 @@ The ports, word formats and registers are given in the interface document,
 and the design behind them in the specification.
 
 Both levels are signed off: the whole sign-off runs of the slice and of
-the top end SIGNOFF PASS, and so do their release runs (release 1.1, run
-record 18). One point of the hand-off views concerns integration: the
-slice's Liberty views, which the top was laid out and signed off with, are
-characterised on the router's own parasitics, and their arcs differ from
-the slice on sign-off's parasitics by up to 8.1 ps (section 11). The points that the project's files do
-not settle are listed in section 13.
+the top end SIGNOFF PASS, and so do their release runs (release 1.2, run
+record 19). The top is signed off with the slice's hand-off views of
+section 11. The points that the project's files do not settle are listed
+in section 13.
 
 Every table of figures below was printed by
 ``python3 scripts/integration_figures.py`` from the routed databases, the
@@ -25,8 +23,9 @@ checks of ``make checks CHECKS_STAGE=final``, the run records and the
 sign-off settings and the reports of the whole sign-off runs. The script
 stops with an error when a source is missing or cannot be read. The figures
 are those of the slice's layout S14 and the top's layout T25, signed off by
-the whole runs S16s and T26s (release 1.1; the earlier runs S15s and T25s
-of release 1.0 gave the same figures).
+the whole runs S17s and T27s (release 1.2; the runs of releases 1.0 and
+1.1 gave the same figures, but for the top's power, which moved by
+0.006 mW).
 
 1 Outline
 =========
@@ -268,14 +267,14 @@ fast    255.0       322.2     67.3    35.1           33,495     7,494
 ======= =========== ========= ======= ============== ========== =============
 
 The whole sign-off runs of each level read the register clock latency at the
-slow corner as below (runs S16s and T26s). The slices' clock pins are
+slow corner as below (runs S17s and T27s). The slices' clock pins are
 balanced so that their registers meet the top's mean arrival.
 
 ========= ========== ======= ============== ====
 Level     Latency ps Skew ps Port spread ps Run
 ========= ========== ======= ============== ====
-jdu_slice 239.0      52.3    46.6           S16s
-jdu_top   475.5      41.1    21.9           T26s
+jdu_slice 239.0      52.3    46.6           S17s
+jdu_top   475.5      41.1    21.9           T27s
 ========= ========== ======= ============== ====
 
 The hand-off Liberty written by ``make views`` gives the clock tree path
@@ -284,9 +283,9 @@ from each clock port to the registers, as below for an ideal input edge.
 ========= ======== ========== ========== ==========
 Level     Port     Slow       Typical    Fast
 ========= ======== ========== ========== ==========
-jdu_top   core_clk 374 to 502 283 to 383 232 to 329
-jdu_top   apb_pclk 41 to 48   33 to 38   29 to 32
-jdu_slice core_clk 185 to 262 133 to 183 104 to 140
+jdu_top   core_clk 369 to 502 279 to 378 229 to 326
+jdu_top   apb_pclk 41 to 48   33 to 37   28 to 32
+jdu_slice core_clk 185 to 262 134 to 184 105 to 140
 ========= ======== ========== ========== ==========
 
 The port budgets of section 5 count from the mean clock arrival at the
@@ -488,16 +487,16 @@ M9, at these positions.
 The static drop may reach 2% on each rail from the bumps to the cells. The
 slice takes 0.5% of it and the top 1.5%, and every macro counts as 1.2 mW.
 The percentages are of 0.7 V. The whole sign-off runs of the two levels
-(runs S16s and T26s) found the drop below, with the feed points of the bump
+(runs S17s and T27s) found the drop below, with the feed points of the bump
 pattern of section 8.2.
 
 ========= ==== ===== ====== ======= ====
 Level     Rail Share Drop   Drop mV Run
 ========= ==== ===== ====== ======= ====
-jdu_slice VDD  0.5%  0.454% 3.18 mV S16s
-jdu_slice VSS  0.5%  0.418% 2.93 mV S16s
-jdu_top   VDD  1.5%  1.10%  7.73 mV T26s
-jdu_top   VSS  1.5%  1.16%  8.09 mV T26s
+jdu_slice VDD  0.5%  0.454% 3.18 mV S17s
+jdu_slice VSS  0.5%  0.418% 2.93 mV S17s
+jdu_top   VDD  1.5%  1.10%  7.73 mV T27s
+jdu_top   VSS  1.5%  1.16%  8.09 mV T27s
 ========= ==== ===== ====== ======= ====
 
 The 2% counts from the bumps, so any drop in the package and above the
@@ -522,7 +521,7 @@ idle   4106 to 5218 0.38       0.14          3.87  119.31 4.40
 
 The standard-cell power at full load and idle is summarized below, with the
 workload power that the whole sign-off runs of the two levels reported
-(runs S16s and T26s). Idle power must be at most 15% of full load, and is
+(runs S17s and T27s). Idle power must be at most 15% of full load, and is
 8.68% of it on run T25.
 
 =============================== ===== ================== ========================================
@@ -530,8 +529,8 @@ Case                            mW    Share              Note
 =============================== ===== ================== ========================================
 full load                       50.64                    2600 jobs, 4945 issue words, 4802 cycles
 idle                            4.40  8.68% of full load PASS
-workload, sign-off of jdu_slice 34.6                     run S16s
-workload, sign-off of jdu_top   198.5                    run T26s
+workload, sign-off of jdu_slice 34.6                     run S17s
+workload, sign-off of jdu_top   198.5                    run T27s
 =============================== ===== ================== ========================================
 
 The Macro group comes from the kit's Liberty of ``fakeregfile_64x64`` and
@@ -618,16 +617,16 @@ sdc_check.rpt              comparison of each SDC with the project's constraints
 ========================== ============================================================
 
 The Liberty arcs are taken with ``scan_en`` free, so one file covers both
-modes. They are the views that the top was laid out and signed off with,
-characterised on the router's own extraction, which reads more capacitance
-than sign-off's (on the slice, 15% more on average over all nets, layout
-S14). Written again on sign-off's parasitics (``make
-views-liberty-spread``, run record 18), the slice's views give
+modes, on the SPEF of the table, which OpenROAD extracts from the DEF with
+the kit's cut resistances, as sign-off extracts it. On layouts S14 and T25
+that SPEF equals the parasitics of the whole runs line for line, and the
+top's sign-off times the slices by the slice's Liberty views given here.
+The top's layout stages used the slice's flow views, which the router
+characterises on its own extraction (on the slice, 15% more capacitance on
+average over all nets, layout S14). Against those, the hand-off views give
 clock-to-output up to 7.6 ps shorter at the slow corner and 2.7 ps at the
 fast one, setup requirements up to 8.1 ps longer and hold requirements up
-to 2.8 ps longer, which is within the top's margins. The SPEF is extracted by OpenROAD from the DEF, with the kit's
-cut resistances, as sign-off extracts it: on layouts S14 and T25 it equals
-the parasitics of runs S16s and T26s line for line.
+to 2.8 ps longer (``make views-liberty-spread``, run record 18).
 
 The SDCs refer to nothing outside themselves. Each holds one mode at one
 corner: every budget is the project's budget plus the clock arrival at its
@@ -638,7 +637,7 @@ delay that ignores clock latency; its budget is written as it stands. The
 numbers hold for this layout only. Each SDC must time the block within half
 a picosecond of the project's constraints of its mode and corner
 (``sdc_check.rpt``), and ``make views-sdc-signoff`` holds each to the worst
-slack that the level's whole sign-off run reported. On runs S16s and T26s
+slack that the level's whole sign-off run reported. On runs S17s and T27s
 every written SDC gave sign-off's worst setup and hold slack of its mode
 and corner exactly, to the reported 0.001 ps (run record 18). Both
 sessions read the

@@ -51,6 +51,8 @@ S15s    slice     sign-off     +19.4    0      +8.9   n/a       0     4,160    `
 T25s    top       sign-off     +30.7    0      +15.9  n/a       0     6,465    ``17_release.rst``
 S16s    slice     sign-off     +19.4    0      +8.9   n/a       0     4,160    ``18_plain_budgets.rst``
 T26s    top       sign-off     +30.7    0      +15.9  n/a       0     6,465    ``18_plain_budgets.rst``
+S17s    slice     sign-off     +19.4    0      +8.9   n/a       0     4,160    ``19_liberty_views.rst``
+T27s    top       sign-off     +30.7    0      +15.9  n/a       0     6,465    ``19_liberty_views.rst``
 ======= ========= ============ ======== ====== ====== ========= ===== ======== ==========================
 
 From the clock tree on, setup is read in function mode (``scan_en`` held

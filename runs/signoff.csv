@@ -33,7 +33,7 @@ jdu_top,exceptions,8
 jdu_top,hold_slack_ns,0.015885
 jdu_top,max_delays_ns,1.111
 jdu_top,period_ns,1.111
-jdu_top,power_mw,198.545
+jdu_top,power_mw,198.539
 jdu_top,setup_slack_ns,0.03068
 jdu_top,synth_cells,27985
 jdu_top,timed_endpoints,36400

@@ -19,47 +19,50 @@ crossbar (light blue). Grey cells are buffers and other cells outside the
 units. It is written by `make images`, with the routed pictures in
 `doc/images/`.
 
-Both levels are signed off. The slice's whole sign-off run S16s, on layout
-S14, ends SIGNOFF PASS with 29 checks passing, and the top's whole run T26s,
+Both levels are signed off. The slice's whole sign-off run S17s, on layout
+S14, ends SIGNOFF PASS with 29 checks passing, and the top's whole run T27s,
 on layout T25, ends SIGNOFF PASS with 30. Both runs were made by
-`make signoff` from a clean clone, with `--record`. The release runs of
-both levels (`--release`) also pass, with 30 and 31 checks, and make
-release 1.1 (git tag `release-1.1`, run record 18). Release 1.1 is release
-1.0 (run record 17) with hand-off SDCs that hold plain port budgets and
-time as sign-off does; the layouts and every signed-off figure are
-unchanged.
+`make signoff` with `--record`. The release runs of both levels
+(`--release`) also pass, with 30 and 31 checks, and make release 1.2 (git
+tag `release-1.2`, run record 19). Release 1.2 is release 1.1 (run record
+18) with the hand-off Liberty written on sign-off's parasitics, and the top
+is now signed off with the slice's hand-off views. Release 1.1 gave the
+hand-off SDCs plain port budgets that time as sign-off does. The layouts
+are those of release 1.0, and every signed-off figure is unchanged but the
+top's power, which moved by 0.006 mW.
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
 figure and the run that made it. The figures come from the files of commit
-`0a27cef`, which the release commit changes only in documents and records;
+`f5d8f92`, which the release commit changes only in documents, records
+and the script that prints the integration notes' tables;
 run records are in `runs/`, and `runs/signoff.csv` holds the figures of the
 whole sign-off runs of both levels (`--record`). The project's own checks
 were run by `make checks CHECKS_STAGE=final` on layouts S14 and T25, read
-with the extraction of runs S16s and T26s.
+with the extraction of runs S17s and T27s.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, ingress to stage-0 issue | at most 11 cycles | 10 | bench `latency`, runs S16s, T26s |
-| Slice rate | at least 1,000 ops per 1,000 cycles | 1,000 | bench `rate`, runs S16s, T26s |
-| Peak issue rate | at least 2,000 words per 1,000 cycles | 2,000 | bench `peak`, runs S16s, T26s |
-| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | runs S16s, T26s |
-| Mutants | 26 of 30 | slice 26, top 27 | runs S16s, T26s |
-| Setup and hold, slice, all corners and modes | slack at least 0 | +19.4 ps, +8.9 ps | sign-off, run S16s |
-| Setup and hold, top, all corners and modes | slack at least 0 | +30.7 ps, +15.9 ps | sign-off, run T26s |
+| Latency, ingress to stage-0 issue | at most 11 cycles | 10 | bench `latency`, runs S17s, T27s |
+| Slice rate | at least 1,000 ops per 1,000 cycles | 1,000 | bench `rate`, runs S17s, T27s |
+| Peak issue rate | at least 2,000 words per 1,000 cycles | 2,000 | bench `peak`, runs S17s, T27s |
+| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | runs S17s, T27s |
+| Mutants | 26 of 30 | slice 26, top 27 | runs S17s, T27s |
+| Setup and hold, slice, all corners and modes | slack at least 0 | +19.4 ps, +8.9 ps | sign-off, run S17s |
+| Setup and hold, top, all corners and modes | slack at least 0 | +30.7 ps, +15.9 ps | sign-off, run T27s |
 | Setup and hold, flat through both levels | slack at least 0 | setup +30.3 ps (slow), hold +8.9 ps (fast), clock-gate enables +123.1 ps (slow) | `make checks`, run T25 |
 | Skew, insertion delay, flat | 100 ps, 595 ps | 80.3 ps, 515.4 ps (slow) | `make checks`, run T25 |
 | Port-register spread, flat | 55.6 ps (5% of the period) | 41.2 ps slow, 35.8 typical, 35.1 fast | `make checks`, run T25 |
-| Static IR drop, slice share | 0.5% | 0.454% VDD, 0.418% VSS (3.18 and 2.93 mV) | sign-off, run S16s |
-| Static IR drop, top share | 1.5% | 1.10% VDD, 1.16% VSS (7.73 and 8.09 mV) | sign-off, run T26s |
+| Static IR drop, slice share | 0.5% | 0.454% VDD, 0.418% VSS (3.18 and 2.93 mV) | sign-off, run S17s |
+| Static IR drop, top share | 1.5% | 1.10% VDD, 1.16% VSS (7.73 and 8.09 mV) | sign-off, run T27s |
 | Idle standard-cell power | at most 15% of full load | 8.68% (4.40 mW against 50.64 mW) | `make checks`, run T25 |
-| Slice outline | at most 9,750 um2 | 98.6 um by 98.8 um, 9,744 um2 | run S16s |
-| Top outline | at most 71,100 um2 | 486.6 um by 146.1 um, 71,077 um2 | run T26s |
-| Clock latency at the ports, sign-off | | slice 239.0 ps, top 475.5 ps (slow) | runs S16s, T26s |
+| Slice outline | at most 9,750 um2 | 98.6 um by 98.8 um, 9,744 um2 | run S17s |
+| Top outline | at most 71,100 um2 | 486.6 um by 146.1 um, 71,077 um2 | run T27s |
+| Clock latency at the ports, sign-off | | slice 239.0 ps, top 475.5 ps (slow) | runs S17s, T27s |
 | Slice utilization | 52% at the floorplan, within 1 point | 51.52% (55.06% routed) | `make checks`, run S14 |
-| Slice size | about 24,000 cells | 22,303 synthesized, 25,639 in the layout | run S16s |
-| Top's own size | planned 28,000 synthesized (specification, section 10) | 27,997 synthesized, 43,488 in the layout | `make synth`, run T26s |
+| Slice size | about 24,000 cells | 22,303 synthesized, 25,639 in the layout | run S17s |
+| Top's own size | planned 28,000 synthesized (specification, section 10) | 27,997 synthesized, 43,488 in the layout | `make synth`, run T27s |
 | SLVT share | at most 25% per level | 0.49% slice, 9.53% top | `make checks` |
 | Withdrawn 128x64 macro | none | none | netlist check in `make synth` |
 
@@ -69,18 +72,12 @@ with the extraction of runs S16s and T26s.
 the project's own is open. The following were not done, not checked or
 found open at the release.
 
-- The slice's Liberty views, which the top was laid out and signed off
-  with, are characterised on the router's own parasitics, which read 15%
-  more capacitance than sign-off's on the same DEF (`tools/README.rst`).
-  Written again on sign-off's parasitics (`make views-liberty-spread`, run
-  record 18), clock-to-output comes out up to 7.6 ps shorter at the slow
-  corner and 2.7 ps at the fast one, setup requirements up to 8.1 ps
-  longer and hold requirements up to 2.8 ps longer. The sign-off command's
-  slack check on the top with those views gives the setup and hold slack
-  of run T26s unchanged (run record 18, section 7). Writing the
-  views from sign-off's parasitics would need the top laid out and signed
-  off again. The flat checks, which read both levels' netlists with
-  sign-off's parasitics, give +30.3 ps of setup and +8.9 ps of hold.
+- The top's layout stages time the slices by the slice's flow views, which
+  the router characterises on its own parasitics, while sign-off and
+  integration use the hand-off views on sign-off's parasitics. The two
+  differ by up to 8.1 ps at the slice's pins (`make views-liberty-spread`,
+  run record 18, section 7). Both sets give the top's sign-off the same
+  setup and hold slack.
 - The slice's five surviving mutants (run record 11) and the top's five
   (run record 18, section 8) change no port behaviour that the interface
   fixes. The top's mutant 92 changes only the order of completions of
@@ -106,14 +103,16 @@ The test command, which continuous integration runs, is:
 It runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants) at both levels and synthesizes both levels. It places the
 slice and proves the placed netlist equal to its RTL. It then routes the
-slice to GDS and writes its views, which the top's early run reads. Last,
-it runs the early sign-off of constraints and taps at both levels. The
-function checks of the two levels run side by side. `make ci` took 16 to 18
-minutes in a clean clone on the earlier machine, and 11 minutes 27 seconds
-on a machine of 15 cores (run record 18). CI runs `bash .ci/run`, which installs what the
-project uses and sets `TMPDIR=/tmp` and `QT_QPA_PLATFORM=offscreen` before
-`make ci`. Outside the project's own workspace the lock check is N/A, since
-the locked originals that it compares with are kept outside the repository.
+slice to GDS and writes its flow views and its hand-off timing views, which
+the top's early run reads. Last, it runs the early sign-off of constraints
+and taps at both levels. The function checks of the two levels run side by
+side. `make ci` took 16 to 18 minutes in a clean clone on the earlier
+machine, and 11.5 minutes on a machine of 15 cores (run record 18), or 17
+beside a sign-off run (run record 19). CI runs `bash .ci/run`, which
+installs what the project uses and sets `TMPDIR=/tmp` and
+`QT_QPA_PLATFORM=offscreen` before `make ci`. Outside the project's own
+workspace the lock check is N/A, since the locked originals that it
+compares with are kept outside the repository.
 
 `make signoff` builds everything from a clean checkout (SRAM set, synthesis,
 layout of both levels, hand-off views), runs the whole sign-off of the slice
@@ -127,7 +126,9 @@ clone on a machine of 15 cores it took 1 hour 50 minutes at `THREADS=8`
 (run record 18). The SRAM set, synthesis and both layouts took 10 minutes,
 the views 6, the slice's whole run 11, the top's 36, the SDC comparison
 with sign-off 6 and the checks 40. The release runs of both levels ran
-beside it.
+beside it. The runs of release 1.2 were made by `make signoff` in the same
+clone, which then redid only the views, the runs and the checks
+(run record 19).
 
 `THREADS` (4 by default) sets the cores of each sign-off run. Synthesis,
 every layout stage, the equivalence check and the project's checks use four
@@ -144,7 +145,7 @@ below. A target builds whatever earlier results it needs.
 | `make gds` | both levels routed to GDS, the slice's views |
 | `make views` | hand-off views of both levels in `build/views` |
 | `make views-commit` | the small hand-off views copied into `views/` |
-| `make views-liberty-spread` | the slice's timing views written again on sign-off's parasitics and compared arc by arc with the hand-off views |
+| `make views-liberty-spread` | the slice's flow views, on the router's parasitics, compared arc by arc with its hand-off views |
 | `make early` | the early sign-off of both levels, the slice on its placed DEF and the top on its netlist |
 | `make bench`, `make mutants` | the sign-off command's bench or mutant checks of both levels |
 | `make checks` | the project's own checks on the placed levels, after `make place` |
