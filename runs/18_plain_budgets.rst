@@ -289,9 +289,11 @@ its control draw, as T25s did. Run record 11 explained the slice's
 survivors but not the top's five, so each was followed up here. No
 testbench change came of it, because none changes behaviour that the
 interface fixes. Three were settled by short formal checks (SymbiYosys,
-k-induction with yices), each of which failed as expected when the mutated
-bit was moved to one that matters. The miters use copies of the RTL with
-debug ports and are not in the repository.
+k-induction with yices). The miters of 27 and 28 failed as expected with
+the mutated bit moved to one that matters, and that of 6 failed once its
+assumption that no completion arrives before the clear ends was dropped.
+The miters use copies of the RTL with debug ports and are not in the
+repository.
 
 ======== ================================================ =====================================================
 Survivor Mutant                                           Verdict
