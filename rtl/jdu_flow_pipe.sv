@@ -607,6 +607,7 @@ module jdu_flow_pipe
       end
     end
 
+    `ifndef SYNTHESIS
     // Checks start once the reset has been held for four cycles. A random
     // start can show the reset low for a cycle or two before it has acted.
     bit [2:0] reset_cycles = '0;
@@ -628,6 +629,7 @@ module jdu_flow_pipe
     a_slot_bound: assert property (
       @(posedge core_clk) disable iff (!checks_armed || rst_n !== 1'b1)
       slot_count[lane] <= FULL_SLOTS |=> slot_count[lane] <= FULL_SLOTS);
+    `endif
   end
 
   // ---------------------------------------------------------------------------

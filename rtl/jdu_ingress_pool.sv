@@ -141,6 +141,7 @@ module jdu_ingress_pool (
     .count (in_use)
   );
 
+  `ifndef SYNTHESIS
   // Checks start once the reset has been held for four cycles. A random
   // start can show the reset low for a cycle or two before it has acted.
   bit [2:0] reset_cycles = '0;
@@ -163,5 +164,6 @@ module jdu_ingress_pool (
   a_release_in_use: assert property (
     @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     release_valid |-> !free_map[release_handle]);
+  `endif
 
 endmodule

@@ -130,6 +130,7 @@ module jdu_lane_fifo
     .count (stored)
   );
 
+  `ifndef SYNTHESIS
   // Checks start once the reset has been held for four cycles. A random
   // start can show the reset low for a cycle or two before it has acted.
   bit [2:0] reset_cycles = '0;
@@ -152,5 +153,6 @@ module jdu_lane_fifo
   a_no_overflow: assert property (
     @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     kept |-> (stored != 2'(STORE_DEPTH)) || from_store);
+  `endif
 
 endmodule

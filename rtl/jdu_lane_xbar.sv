@@ -75,6 +75,7 @@ module jdu_lane_xbar
       .issued      (issued)
     );
 
+    `ifndef SYNTHESIS
     // Checks start once the reset has been held for four cycles. A random
     // start can show the reset low for a cycle or two before it has acted.
     bit [2:0] reset_cycles = '0;
@@ -100,6 +101,7 @@ module jdu_lane_xbar
     a_quiet_heads: assert property (
       @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       !arrives[lane] |-> merged == '0);
+    `endif
   end
 
 endmodule

@@ -123,6 +123,7 @@ module jdu_queue_lane
     end
   end
 
+  `ifndef SYNTHESIS
   // Checks start once the reset has been held for four cycles. A random
   // start can show the reset low for a cycle or two before it has acted.
   bit [2:0] reset_cycles = '0;
@@ -147,5 +148,6 @@ module jdu_queue_lane
 
   a_write_not_full: assert property (
     @(posedge core_clk) disable iff (!checks_armed || rst_n !== 1'b1) write |-> (fill != FULL_COUNT) || grant);
+  `endif
 
 endmodule

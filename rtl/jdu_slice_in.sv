@@ -264,6 +264,7 @@ module jdu_slice_in
 
   assign busy = job_valid_q | cpl_valid_q | (job_commit_ptr != job_write_ptr) | cpl_stored;
 
+  `ifndef SYNTHESIS
   // Checks start once the reset has been held for four cycles. A random
   // start can show the reset low for a cycle or two before it has acted.
   bit [2:0] reset_cycles = '0;
@@ -290,5 +291,6 @@ module jdu_slice_in
   a_cpl_fifo_room: assert property (
     @(posedge core_clk) disable iff (!checks_armed || rst_n !== 1'b1)
     cpl_valid_q |-> (cpl_fill != CPL_FILL_BITS'(CPL_FIFO_DEPTH)) || cpl_take);
+  `endif
 
 endmodule

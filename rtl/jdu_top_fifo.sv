@@ -86,6 +86,7 @@ module jdu_top_fifo #(
     .count (count)
   );
 
+  `ifndef SYNTHESIS
   // Checks start once the reset has been held for four cycles. A random
   // start can show the reset low for a cycle or two before it has acted.
   bit [2:0] reset_cycles = '0;
@@ -112,5 +113,6 @@ module jdu_top_fifo #(
   a_no_underflow: assert property (
     @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     pop |-> count != '0);
+  `endif
 
 endmodule
