@@ -70,3 +70,31 @@ built     = "build/views/jdu_slice/*.lib"
 [[rebuilt]]
 committed = "views/jdu_slice/*.sdc"
 built     = "build/views/jdu_slice/*.sdc"
+
+# Faults of the project's own guards
+# The netlists are written from the routed DEF without sign-off's
+# extraction (checks_signoff= on the make line), because this run's
+# report does not exist until the run ends.
+[[fault]]
+name    = "withdrawn_sram"
+build   = "python3 tests/cases/plant_fault.py withdrawn-sram build/jdu_slice/synth/synth.v"
+command = "tclsh sram/build_sram_set.tcl -check build/jdu_slice/synth/synth.v"
+says    = "is the kit macro fakeregfile_128x64, which the SRAM set leaves out"
+
+[[fault]]
+name    = "shared_port_net"
+build   = "make build/checks/final/jdu_slice.v CHECKS_STAGE=final checks_signoff= && python3 tests/cases/plant_fault.py shared-port build/checks/final/jdu_slice.v jdu_slice 'retire_result[26]' 'retire_result[27]'"
+command = "make check-port-drivers-jdu_slice CHECKS_STAGE=final checks_signoff="
+says    = "FAIL port drivers"
+
+[[fault]]
+name    = "open_scan_input"
+build   = "make build/checks/final/jdu_slice.v CHECKS_STAGE=final checks_signoff= && python3 tests/cases/plant_fault.py open-scan build/checks/final/jdu_slice.v jdu_slice"
+command = "make check-scan-jdu_slice CHECKS_STAGE=final checks_signoff="
+says    = "FAIL scan shift jdu_slice"
+
+[[fault]]
+name    = "tied_reset"
+build   = "make build/checks/final/jdu_slice.v CHECKS_STAGE=final checks_signoff= && python3 tests/cases/plant_fault.py tied-reset build/checks/final/jdu_slice.v jdu_slice core_rst_n"
+command = "make check-reset-jdu_slice CHECKS_STAGE=final checks_signoff="
+says    = "FAIL reset jdu_slice"
