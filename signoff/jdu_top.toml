@@ -114,3 +114,34 @@ built     = "build/views/jdu_top/*.lib"
 [[rebuilt]]
 committed = "views/jdu_top/*.sdc"
 built     = "build/views/jdu_top/*.sdc"
+
+# Faults of the project's own guards
+# The netlists are written from the routed DEF without sign-off's
+# extraction (checks_signoff= on the make line), because this run's
+# report does not exist until the run ends. The scan and reset benches
+# also read the slice's netlist, written from its own DEF.
+[[fault]]
+name    = "withdrawn_sram"
+build   = "python3 tests/cases/plant_fault.py withdrawn-sram build/jdu_top/synth/synth.v"
+command = "tclsh sram/build_sram_set.tcl -check -allow jdu_slice build/jdu_top/synth/synth.v"
+says    = "is the kit macro fakeregfile_128x64, which the SRAM set leaves out"
+
+[[fault]]
+name    = "shared_port_net"
+build   = "make build/checks/final/jdu_top.v CHECKS_STAGE=final checks_signoff= && python3 tests/cases/plant_fault.py shared-port build/checks/final/jdu_top.v jdu_top 'host_cpl_word[26]' 'host_cpl_word[27]'"
+command = "make check-port-drivers-jdu_top CHECKS_STAGE=final checks_signoff="
+says    = "FAIL port drivers"
+
+[[fault]]
+name    = "open_scan_input"
+build   = "make build/checks/final/jdu_top.v CHECKS_STAGE=final checks_signoff= && python3 tests/cases/plant_fault.py open-scan build/checks/final/jdu_top.v jdu_top"
+command = "make check-scan-jdu_top CHECKS_STAGE=final checks_signoff="
+says    = "FAIL scan shift jdu_top"
+needs   = ["build/jdu_slice/results/asap7/jdu_slice/base/6_final.def"]
+
+[[fault]]
+name    = "tied_reset"
+build   = "make build/checks/final/jdu_top.v CHECKS_STAGE=final checks_signoff= && python3 tests/cases/plant_fault.py tied-reset build/checks/final/jdu_top.v jdu_top core_rst_n"
+command = "make check-reset-jdu_top CHECKS_STAGE=final checks_signoff="
+says    = "FAIL reset jdu_top"
+needs   = ["build/jdu_slice/results/asap7/jdu_slice/base/6_final.def"]
