@@ -56,13 +56,16 @@ def main():
     columns = []
     for path in sys.argv[2:]:
         counts = collections.Counter(classify(name, master, synthesized) for name, master in components(path))
+        counts["blocks"] = sum(1 for name, master in components(path) if master.startswith("fakeregfile") or master == "jdu_slice")
         columns.append((path.split("/")[-1].replace(".def", ""), counts))
     kinds = ["synthesized"] + [kind for kind, test in KINDS] + ["other"]
-    print("%-22s" % "kind" + "".join("%12s" % name for name, counts in columns))
+    print("%-30s" % "kind" + "".join("%12s" % name for name, counts in columns))
     for kind in kinds:
-        print("%-22s" % kind + "".join("%12d" % counts[kind] for name, counts in columns))
-    totals = [sum(value for key, value in counts.items() if key != "fill and decap") for name, counts in columns]
-    print("%-22s" % "total without fill" + "".join("%12d" % total for total in totals))
+        print("%-30s" % kind + "".join("%12d" % counts[kind] for name, counts in columns))
+    totals = [sum(value for key, value in counts.items() if key not in ("fill and decap", "blocks")) for name, counts in columns]
+    print("%-30s" % "total without fill" + "".join("%12d" % total for total in totals))
+    cells = [total - counts["taps"] - counts["blocks"] for total, (name, counts) in zip(totals, columns)]
+    print("%-30s" % "cells, taps and macros aside" + "".join("%12d" % count for count in cells))
 
 
 if __name__ == "__main__":

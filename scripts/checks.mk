@@ -254,6 +254,20 @@ $(CHECKS_DIR)/power_%.log: $(CHECKS_DIR)/power_%.saif $(call flat_inputs,typical
 	  || { grep -E '^Error' $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+# Power of the load window by level and cell class (a report, no check)
+.PHONY: power-classes
+power-classes: $(CHECKS_DIR)/power_classes.log
+	grep -v '^FIGURE' $<
+
+$(CHECKS_DIR)/power_classes.log: $(CHECKS_DIR)/power_load.saif $(call flat_inputs,typical) \
+                                 $(CHECKS_HOME)/window_power.tcl $(CHECKS_HOME)/power_classes.tcl
+	cd $(CHECKS_ROOT) && $(call flat_env,typical) CLOCK_TREE_BUILT=$(CHECKS_TREE) \
+	  WINDOW=load WINDOW_NS="$$(cat $(CHECKS_DIR)/power_load.window)" SAIF_FILE=$< \
+	  SAIF_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
+	  $(STA_CHECK) $(CHECKS_HOME)/power_classes.tcl > $@.tmp 2>&1 \
+	  || { grep -E '^Error' $@.tmp; exit 1; }
+	mv $@.tmp $@
+
 check-idle-power: $(CHECKS_DIR)/power_load.log $(CHECKS_DIR)/power_idle.log $(CHECKS_HOME)/idle_power.tcl
 	tclsh $(CHECKS_HOME)/idle_power.tcl $(CHECKS_DIR)/power_load.log $(CHECKS_DIR)/power_idle.log \
 	  > $(CHECKS_DIR)/idle_power.log 2>&1; \
