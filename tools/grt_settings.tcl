@@ -9,6 +9,7 @@
 set_signoff_parts -noise_cures 0
 
 # The repair on global routes stopped with ends that miss by a few tens of
-# ps and room left over (more than three times the cells' area free), so it
-# closes every end within reach and may spend more area for a period.
-set_opt_config -close_reachable 1 -area_per_period 20
+# ps and room left over, so it closes every end within reach. Area keeps the
+# router's default price: at 20% of area for 1% of period the repair put
+# 5,187 buffers into the routed top (run T25).
+set_opt_config -close_reachable 1

@@ -81,6 +81,16 @@ if {[llength $gates]} {
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# The slice's storage rows (lane queues, job and completion FIFOs) hold
+# between writes but sat on the slice's root gate, so every row took a clock
+# in every cycle of a load. Each row now gets a gate on its write enable, of
+# at most 33 flip-flops, and the hold multiplexers go. The gates' test
+# enables are tied low here and joined to scan_en by the layout flow.
+if {$level eq "jdu_slice"} {
+    unset_dont_use ICGx1_ASAP7_75t_R
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits 33 {*store*}
+}
+
 file mkdir $out_dir
 synthesize -effort high -stages $out_dir/stages
 
