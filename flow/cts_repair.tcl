@@ -154,7 +154,9 @@ if { [info exists ::env(SLICE_MASTER)] } {
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] repair_modes.tcl]
 function_setup_repair
-repair_timing_helper -hold
+if { ![info exists ::env(HOLD_REPAIR_ROUTED)] } {
+  repair_timing_helper -hold
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

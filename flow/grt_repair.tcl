@@ -19,7 +19,9 @@ repair_design_helper
 
 source [file join [file dirname [info script]] repair_modes.tcl]
 function_setup_repair
-repair_timing_helper -hold
+if { ![info exists ::env(HOLD_REPAIR_ROUTED)] } {
+  repair_timing_helper -hold
+}
 
 # Moved and new cells are routed again.
 global_route -start_incremental

@@ -254,6 +254,20 @@ $(CHECKS_DIR)/power_%.log: $(CHECKS_DIR)/power_%.saif $(call flat_inputs,typical
 	  || { grep -E '^Error' $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+# Hold buffer chains of the top's layout by launch and capture, at the fast
+# corner on the flow's extraction (a report, no check)
+HOLD_CHAINS_DIR = $(call checks_base,jdu_top)
+
+.PHONY: hold-chains
+hold-chains: $(HOLD_CHAINS_DIR)/6_final.v $(HOLD_CHAINS_DIR)/6_final.spef $(CHECKS_HOME)/hold_chains.tcl
+	mkdir -p $(CHECKS_DIR)
+	cd $(CHECKS_ROOT) && LIB_FILES="$(call kit_libs,FF) $(BUILD)/jdu_slice/views/jdu_slice_fast.lib" \
+	  NETLIST=$(HOLD_CHAINS_DIR)/6_final.v SPEF_FILE=$(HOLD_CHAINS_DIR)/6_final.spef \
+	  SDC_FILE=constraints/jdu_top.func.sdc \
+	  $(STA_CHECK) $(CHECKS_HOME)/hold_chains.tcl > $(CHECKS_DIR)/hold_chains.log 2>&1 \
+	  || { grep -E '^Error' $(CHECKS_DIR)/hold_chains.log; exit 1; }
+	sed -n '/^hold buffers/,$$p' $(CHECKS_DIR)/hold_chains.log
+
 # Power of the load window by level and cell class (a report, no check)
 .PHONY: power-classes
 power-classes: $(CHECKS_DIR)/power_classes.log

@@ -34,10 +34,12 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline is fixed at RTL freeze. At the floorplan its core holds cells,
-# scan flip-flops, taps and macros at 52% (make checks).
-export DIE_AREA            = 0 0 98.604 98.820
-export CORE_AREA           = 1.080 1.080 97.524 97.740
+# At the floorplan the core holds cells, scan flip-flops, taps and macros at
+# 52% (make checks). With the storage rows behind gates of their own the
+# netlist lost its hold multiplexers, and the core shrank from 96.4 um to
+# 89.1 um a side to stay at 52%.
+export DIE_AREA            = 0 0 91.260 91.260
+export CORE_AREA           = 1.080 1.080 90.180 90.180
 export CORE_MARGIN         = 1.08
 export TAP_DISTANCE        = 25
 export MACRO_ROWS_HALO_X   = 0.54

@@ -87,7 +87,20 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 10
+
+# Hold is repaired on the extracted wires that the final report reads, and
+# on T25 that report and sign-off read the top's hold within 0.3 ps (+16.2
+# and +15.9 ps). Hold uncertainty (8 ps) is already in the constraints, so
+# the repair keeps 5 ps for the extraction alone.
+export HOLD_SLACK_MARGIN      = 5
+
+# Hold is repaired only on extracted wires, once the slice clock pins are
+# balanced there (flow/route_eco.tcl). The tree's estimate at the clock tree
+# and global route stages read the top's registers 60 ps early and 110 ps
+# late at the slow corner against the extraction (run T25), and each repair
+# on them put in chains that the routed design did not need: of T25's 5,601
+# hold buffers, paths from the slices held by up to 119 ps at the fast corner.
+export HOLD_REPAIR_ROUTED     = 1
 
 # ----------------------------------------------------------------------------
 # Global route
