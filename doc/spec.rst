@@ -256,6 +256,23 @@ grant. The head's D input still clears it outside a grant, so the head is
 zero in every cycle without a grant. Only the reset register,
 ``clear_done`` and the S2 load flag stay on the ungated clock.
 
+The storage rows behind the root gate take a further gate each from
+synthesis (release 1.3): every lane queue row, every job FIFO entry and
+every completion FIFO entry, opened by its write and by the reset, with at
+most 33 flip-flops behind one gate. The RTL is unchanged. The layout flow
+hangs these gates on ``core_clk`` ahead of the root gate, whose enable
+holds every write, so that they stand one level deep like the others, and
+ties their test enables to ``scan_en``. The table below gives them for one
+slice.
+
+=============================== ======= ============================================
+Registers                       Gates   Enable
+=============================== ======= ============================================
+Lane queue rows (16 x 8)        128     the row's write, or the reset
+Job FIFO entries (8 x 64 bits)  16      the entry's write, or the reset
+Completion FIFO entries (5)     10      the entry's write, or the reset
+=============================== ======= ============================================
+
 6 Top
 =====
 
@@ -368,7 +385,7 @@ synchronizers and the APB domain stay on ungated leaves (428 flip-flops at
 the top and 3 in each slice, out of 8,066 and 6,439).
 
 Gates stand beside their registers, one level deep, with at most 33
-flip-flops each (302 at the top, 26 in each slice with its root gate), so
+flip-flops each (302 at the top, 180 in each slice with its root gate), so
 that the tree builder sees every gate at the same depth between the root and
 the leaves. A gate sees the clock edge before its flip-flops, by its own
 delay of about 34 ps and its leaf net, and needs 55 to 85 ps of enable setup
@@ -416,17 +433,19 @@ design at ``QUEUE_DEPTH`` 8 (run records 02 and 03).
 =========================================== ==========================
 Item                                        Size
 =========================================== ==========================
-Slice die at 52% utilization                98.7 um by 98.8 um
+Slice die at 52% utilization                91.3 um by 91.3 um
 Channel between slices                      10 um (at most 12 um)
 West block (8 chain table macros, ingress,  60 um wide
 completion pipelines, APB)
 Spine (lane FIFOs, completion skids, group  45 um high
 stage)
-Die                                         486.8 um by 146.1 um
+Die                                         457.2 um by 138.5 um
 =========================================== ==========================
 
-The slice's outline is an input of the flow, fixed at RTL freeze at
-98.604 um by 98.820 um (core 96.444 um by 96.660 um). The 52% holds at the
+The slice's outline is an input of the flow. It was fixed at RTL freeze at
+98.604 um by 98.820 um (core 96.444 um by 96.660 um), and shrank in release
+1.3 to 91.260 um by 91.260 um (core 89.100 um a side), when the storage rows'
+gates took their hold multiplexers out of the netlist. The 52% holds at the
 floorplan, where the core holds the scan flip-flops, taps, ties and macros,
 and is checked there within one point. Placement, the clock tree and repair
 raise the figure, and the routed utilization is reported beside it. If a
@@ -493,8 +512,12 @@ repair buffers to each level; the placed and routed counts are in the run
 records and the README.
 
 The slice has 6,386 registers, of which 4,816 are in the lane queues. Its
-synthesized netlist has 22,298 cells against its estimate of 24,000, with
-``QUEUE_DEPTH`` at 8.
+synthesized netlist had 22,298 cells against its estimate of 24,000, with
+``QUEUE_DEPTH`` at 8. With the storage rows gated by synthesis (section
+5.5) the hold multiplexers of 4,873 row bits went, and the netlist has
+13,786 cells (about 16,000 as placed), well under the estimate at the
+largest accepted ``QUEUE_DEPTH``. The function and the sizing parameter are
+unchanged.
 
 11 RTL freeze
 =============
@@ -511,11 +534,12 @@ gated clocks, for memories that it could not map. From there on a change of func
 scripts stay as they are, the change is a patch that is applied to a copy,
 and the ECO has a sign-off configuration of its own with the same limits and
 a ``[frozen]`` table. The outlines, now goals of the specification's limits,
-are listed below.
+are listed below. Release 1.3 changed no RTL. Its synthesis gates the
+slice's storage rows, which shrank both outlines (section 9).
 
 ============ ===================== ================
 Level        Die                   Area
 ============ ===================== ================
-slice        98.6 um by 98.8 um    9,744 um2
-top          486.6 um by 146.1 um  71,077 um2
+slice        91.3 um by 91.3 um    8,328 um2
+top          457.2 um by 138.5 um  63,329 um2
 ============ ===================== ================
