@@ -13,7 +13,11 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
+# The offset puts an M5 strap about 1 um from the inner edge of each macro
+# column, where the SRAM clock buffers stand at the end of their rows. On
+# the 89.1 um core the old offset (0.300) left them 3.7 um from the nearest
+# strap, and sign-off read 0.75% of drop there (limit 0.5%).
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 3.820
 add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 5.40 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
