@@ -2,7 +2,7 @@
 Qatar-JDU job dispatcher: integration notes
 ==============================================
 
-``jdu_top`` is a hardened block of 486.6 um by 146.1 um in ASAP7. Four
+``jdu_top`` is a hardened block of 457.2 um by 138.5 um in ASAP7. Four
 instances of the hardened partition ``jdu_slice`` stand in a row along its
 north side, the west block holds the chain table (eight 64x64 SRAMs), the
 ingress, the completion pipelines and the APB registers, and the spine under
@@ -11,21 +11,22 @@ the slices holds the lane FIFOs and completion skids. The core runs at
 The ports, word formats and registers are given in the interface document,
 and the design behind them in the specification.
 
-Both levels are signed off: the whole sign-off runs of the slice and of
-the top end SIGNOFF PASS, and so do their release runs (release 1.2, run
-record 19). The top is signed off with the slice's hand-off views of
-section 11. The points that the project's files do not settle are listed
-in section 13.
+These notes describe the layouts of release 1.3, which is not made yet.
+The slice's whole sign-off run and its release run end SIGNOFF PASS. The
+top's whole run passes every check but the kit's rule M4.W.3, at the power
+vias over the slices' SRAM pins, which earlier runs missed by their sampled
+windows, and the idle power of section 9 misses its bar (run record 21).
+Release 1.2 (run record 19) is the last release that sign-off passed. The
+top is timed with the slice's hand-off views of section 11. The points that
+the project's files do not settle are listed in section 13.
 
 Every table of figures below was printed by
 ``python3 scripts/integration_figures.py`` from the routed databases, the
 checks of ``make checks CHECKS_STAGE=final``, the run records and the
 sign-off settings and the reports of the whole sign-off runs. The script
 stops with an error when a source is missing or cannot be read. The figures
-are those of the slice's layout S14 and the top's layout T25, signed off by
-the whole runs S17s and T27s (release 1.2; the runs of releases 1.0 and
-1.1 gave the same figures, but for the top's power, which moved by
-0.006 mW).
+are those of the slice's layout S22 and the top's layout T34, read by the
+whole runs S22s and T34s.
 
 1 Outline
 =========
@@ -36,8 +37,8 @@ of the kit's LEF of the memory.
 ================= ======== ========= ======== ========================================================
 Cell              Width um Height um Area um2 Source
 ================= ======== ========= ======== ========================================================
-jdu_top           486.594  146.07    71,077   build/jdu_top/results/asap7/jdu_top/base/6_final.def
-jdu_slice         98.604   98.82     9,744    build/jdu_slice/results/asap7/jdu_slice/base/6_final.def
+jdu_top           457.218  138.51    63,329   build/jdu_top/results/asap7/jdu_top/base/6_final.def
+jdu_slice         91.26    91.26     8,328    build/jdu_slice/results/asap7/jdu_slice/base/6_final.def
 fakeregfile_64x64 8.36     28        234.1    build/sram/fakeregfile_64x64.lef
 ================= ======== ========= ======== ========================================================
 
@@ -49,18 +50,18 @@ column mirrored so that both columns face the logic between them.
 ====================================== ================= ======= ======= ======= ======= ======
 Instance                               Cell              x0 um   y0 um   x1 um   y1 um   Orient
 ====================================== ================= ======= ======= ======= ======= ======
-u_slice0                               jdu_slice         60.912  46.17   159.516 144.99  N
-u_slice1                               jdu_slice         169.344 46.17   267.948 144.99  N
-u_slice2                               jdu_slice         278.208 46.17   376.812 144.99  N
-u_slice3                               jdu_slice         386.64  46.17   485.244 144.99  N
-u_chain_table.g_bank[0].u_sram.u_macro fakeregfile_64x64 1.08    116.928 9.44    144.928 FN
-u_chain_table.g_bank[1].u_sram.u_macro fakeregfile_64x64 1.08    88.848  9.44    116.848 FN
-u_chain_table.g_bank[2].u_sram.u_macro fakeregfile_64x64 1.08    60.768  9.44    88.768  FN
-u_chain_table.g_bank[3].u_sram.u_macro fakeregfile_64x64 1.08    32.688  9.44    60.688  FN
-u_chain_table.g_bank[4].u_sram.u_macro fakeregfile_64x64 52.002  116.928 60.362  144.928 N
-u_chain_table.g_bank[5].u_sram.u_macro fakeregfile_64x64 52.002  88.848  60.362  116.848 N
-u_chain_table.g_bank[6].u_sram.u_macro fakeregfile_64x64 52.002  60.768  60.362  88.768  N
-u_chain_table.g_bank[7].u_sram.u_macro fakeregfile_64x64 52.002  32.688  60.362  60.688  N
+u_slice0                               jdu_slice         60.912  46.17   152.172 137.43  N
+u_slice1                               jdu_slice         162     46.17   253.26  137.43  N
+u_slice2                               jdu_slice         263.52  46.17   354.78  137.43  N
+u_slice3                               jdu_slice         364.608 46.17   455.868 137.43  N
+u_chain_table.g_bank[0].u_sram.u_macro fakeregfile_64x64 1.08    109.392 9.44    137.392 FN
+u_chain_table.g_bank[1].u_sram.u_macro fakeregfile_64x64 1.08    81.312  9.44    109.312 FN
+u_chain_table.g_bank[2].u_sram.u_macro fakeregfile_64x64 1.08    53.232  9.44    81.232  FN
+u_chain_table.g_bank[3].u_sram.u_macro fakeregfile_64x64 1.08    25.152  9.44    53.152  FN
+u_chain_table.g_bank[4].u_sram.u_macro fakeregfile_64x64 52.002  109.392 60.362  137.392 N
+u_chain_table.g_bank[5].u_sram.u_macro fakeregfile_64x64 52.002  81.312  60.362  109.312 N
+u_chain_table.g_bank[6].u_sram.u_macro fakeregfile_64x64 52.002  53.232  60.362  81.232  N
+u_chain_table.g_bank[7].u_sram.u_macro fakeregfile_64x64 52.002  25.152  60.362  53.152  N
 ====================================== ================= ======= ======= ======= ======= ======
 
 Each slice holds four more macros of its own, so the block contains 24.
@@ -79,16 +80,16 @@ edge.
 =============== ==== ===== ===== ======= =======
 Interface       Pins Edge  Layer From um To um
 =============== ==== ===== ===== ======= =======
-core clock      1    north M5    277.26  277.26
-APB clock       1    west  M6    141.776 141.776
-core reset      1    west  M6    140.496 140.496
-APB reset       1    west  M6    141.136 141.136
-scan            25   north M5    11.436  385.356
-ingress         98   west  M6    4.176   66.256
-lane issue      544  south M5    61.98   472.716
-lane completion 544  south M5    73.404  484.14
-host completion 34   west  M6    66.896  88.016
-APB             81   west  M6    88.656  139.856
+core clock      1    north M5    262.572 262.572
+APB clock       1    west  M6    131.152 131.152
+core reset      1    west  M6    130     130
+APB reset       1    west  M6    130.576 130.576
+scan            25   north M5    11.436  363.324
+ingress         98   west  M6    7.312   63.184
+lane issue      544  south M5    62.652  444.3
+lane completion 544  south M5    72.444  454.092
+host completion 34   west  M6    63.76   82.768
+APB             81   west  M6    83.344  129.424
 =============== ==== ===== ===== ======= =======
 
 The block has 1,330 signal pins and the two supply pins of section 2.3. The
@@ -103,22 +104,22 @@ as below (routed top DEF, ``make gds``).
 ==== ==== ===== ===== ========= ======= ========
 Lane Pins Edge  Layer From x um To x um Under
 ==== ==== ===== ===== ========= ======= ========
-0    68   south M5    61.98     84.492  u_slice0
-1    68   south M5    86.604    109.116 u_slice0
-2    68   south M5    111.276   133.788 u_slice0
-3    68   south M5    135.9     158.412 u_slice0
-4    68   south M5    170.412   192.924 u_slice1
-5    68   south M5    195.036   217.548 u_slice1
-6    68   south M5    219.708   242.22  u_slice1
-7    68   south M5    244.332   266.844 u_slice1
-8    68   south M5    279.276   301.788 u_slice2
-9    68   south M5    303.9     326.412 u_slice2
-10   68   south M5    328.572   351.084 u_slice2
-11   68   south M5    353.196   375.708 u_slice2
-12   68   south M5    387.708   410.22  u_slice3
-13   68   south M5    412.332   434.844 u_slice3
-14   68   south M5    437.004   459.516 u_slice3
-15   68   south M5    461.628   484.14  u_slice3
+0    68   south M5    62.652    81.948  u_slice0
+1    68   south M5    85.452    104.748 u_slice0
+2    68   south M5    108.3     127.596 u_slice0
+3    68   south M5    131.1     150.396 u_slice0
+4    68   south M5    163.74    183.036 u_slice1
+5    68   south M5    186.54    205.836 u_slice1
+6    68   south M5    209.388   228.684 u_slice1
+7    68   south M5    232.188   251.484 u_slice1
+8    68   south M5    265.26    284.556 u_slice2
+9    68   south M5    288.06    307.356 u_slice2
+10   68   south M5    310.908   330.204 u_slice2
+11   68   south M5    333.708   353.004 u_slice2
+12   68   south M5    366.348   385.644 u_slice3
+13   68   south M5    389.148   408.444 u_slice3
+14   68   south M5    411.996   431.292 u_slice3
+15   68   south M5    434.796   454.092 u_slice3
 ==== ==== ===== ===== ========= ======= ========
 
 The north edge carries ``core_clk`` and the scan ports, as below (routed top
@@ -142,20 +143,20 @@ scan_out[2]  M5    39.468
 scan_out[3]  M5    42.972
 scan_out[4]  M5    46.476
 scan_out[5]  M5    49.98
-scan_in[6]   M5    160.716
-scan_in[7]   M5    163.164
-scan_out[6]  M5    165.612
-scan_out[7]  M5    168.06
-scan_in[8]   M5    268.86
-scan_in[9]   M5    270.54
-scan_out[8]  M5    272.22
-scan_out[9]  M5    273.9
-scan_en      M5    275.58
-core_clk     M5    277.26
-scan_in[10]  M5    378.012
-scan_in[11]  M5    380.46
-scan_out[10] M5    382.908
-scan_out[11] M5    385.356
+scan_in[6]   M5    153.372
+scan_in[7]   M5    155.82
+scan_out[6]  M5    158.268
+scan_out[7]  M5    160.716
+scan_in[8]   M5    254.172
+scan_in[9]   M5    255.852
+scan_out[8]  M5    257.532
+scan_out[9]  M5    259.212
+scan_en      M5    260.892
+core_clk     M5    262.572
+scan_in[10]  M5    355.98
+scan_in[11]  M5    358.428
+scan_out[10] M5    360.876
+scan_out[11] M5    363.324
 ============ ===== =======
 
 2.2 Slice
@@ -170,15 +171,15 @@ stands between the pins of lanes 7 and 8.
 ==================== ==== ===== ===== ========= =======
 Interface            Pins Edge  Layer From x um To x um
 ==================== ==== ===== ===== ========= =======
-core clock           1    south M5    58.284    58.284
-core reset           1    south M5    13.356    13.356
-scan                 5    south M5    13.452    13.836
-lane enable          16   south M5    13.932    15.372
-job operation        66   south M5    15.468    21.708
-completion operation 55   south M5    21.804    26.988
-retire result        43   south M5    27.084    31.116
-status               2    south M5    31.212    31.308
-lane heads           560  south M5    31.404    85.164
+core clock           1    south M5    54.636    54.636
+core reset           1    south M5    9.708     9.708
+scan                 5    south M5    9.804     10.188
+lane enable          16   south M5    10.284    11.724
+job operation        66   south M5    11.82     18.06
+completion operation 55   south M5    18.156    23.34
+retire result        43   south M5    23.436    27.468
+status               2    south M5    27.564    27.66
+lane heads           560  south M5    27.756    81.516
 ==================== ==== ===== ===== ========= =======
 
 Placed in the top, the slices' pins stand on the line y = 46.17 um, at the
@@ -187,10 +188,10 @@ x positions below (routed DEFs, ``make gds``).
 ======== =============== ============== ============= =============
 Instance South edge y um First pin x um Last pin x um core_clk x um
 ======== =============== ============== ============= =============
-u_slice0 46.17           74.268         146.076       119.196
-u_slice1 46.17           182.7          254.508       227.628
-u_slice2 46.17           291.564        363.372       336.492
-u_slice3 46.17           399.996        471.804       444.924
+u_slice0 46.17           70.62          142.428       115.548
+u_slice1 46.17           171.708        243.516       216.636
+u_slice2 46.17           273.228        345.036       318.156
+u_slice3 46.17           374.316        446.124       419.244
 ======== =============== ============== ============= =============
 
 2.3 Layers and supply pins
@@ -216,10 +217,10 @@ east-west ones, in the level's own frame.
 ========= ==== ===== ====== =========== ======== ======== ===============
 Level     Rail Layer Straps Direction   Width um Pitch um Positions um
 ========= ==== ===== ====== =========== ======== ======== ===============
-jdu_top   VDD  M9    97     north-south 1.5      5        4.5 to 484.5
-jdu_top   VSS  M9    97     north-south 1.5      5        2 to 482
-jdu_slice VDD  M6    18     east-west   0.416    5.4      2.105 to 93.905
-jdu_slice VSS  M6    18     east-west   0.416    5.4      1.593 to 93.393
+jdu_top   VDD  M9    91     north-south 1.5      5        4.5 to 454.5
+jdu_top   VSS  M9    91     north-south 1.5      5        2 to 452
+jdu_slice VDD  M6    17     east-west   0.416    5.4      2.105 to 88.505
+jdu_slice VSS  M6    17     east-west   0.416    5.4      1.593 to 87.993
 ========= ==== ===== ====== =========== ======== ======== ===============
 
 The top's straps above come from the grid before the present
@@ -242,13 +243,13 @@ channel has no rows, so the port's net runs about 100 um down the channel
 to the root buffer (``BUFx16f_ASAP7_75t_R``) in the spine, and the tree
 feeds the slices' clock pins and the top's register groups from there.
 
-========= ======== ===== ===== ====== =======
-Level     Port     Edge  Layer x um   y um
-========= ======== ===== ===== ====== =======
-jdu_top   core_clk north M5    277.26 146.028
-jdu_top   apb_pclk west  M6    0.035  141.776
-jdu_slice core_clk south M5    58.284 0.042
-========= ======== ===== ===== ====== =======
+========= ======== ===== ===== ======= =======
+Level     Port     Edge  Layer x um    y um
+========= ======== ===== ===== ======= =======
+jdu_top   core_clk north M5    262.572 138.468
+jdu_top   apb_pclk west  M6    0.035   131.152
+jdu_slice core_clk south M5    54.636  0.042
+========= ======== ===== ===== ======= =======
 
 The arrival of ``core_clk`` at every register clock pin of both levels,
 read flat through the hierarchy by ``make checks CHECKS_STAGE=final``, is
@@ -261,20 +262,20 @@ of 55.6 ps (5% of the period, specification section 8).
 ======= =========== ========= ======= ============== ========== =============
 Corner  Earliest ps Latest ps Skew ps Port spread ps Clock pins On port paths
 ======= =========== ========= ======= ============== ========== =============
-slow    435.1       515.4     80.3    41.2           33,495     7,494
-typical 319.1       384.0     64.8    35.8           33,495     7,494
-fast    255.0       322.2     67.3    35.1           33,495     7,494
+slow    353.1       392.6     39.6    19.1           33,495     7,494
+typical 264.0       305.9     42.0    20.7           33,495     7,494
+fast    214.9       260.1     45.3    21.9           33,495     7,494
 ======= =========== ========= ======= ============== ========== =============
 
 The whole sign-off runs of each level read the register clock latency at the
-slow corner as below (runs S17s and T27s). The slices' clock pins are
+slow corner as below (runs S22s and T34s). The slices' clock pins are
 balanced so that their registers meet the top's mean arrival.
 
 ========= ========== ======= ============== ====
 Level     Latency ps Skew ps Port spread ps Run
 ========= ========== ======= ============== ====
-jdu_slice 239.0      52.3    46.6           S17s
-jdu_top   475.5      41.1    21.9           T27s
+jdu_slice 154.8      26.3    12.2           S22s
+jdu_top   373.3      36.9    18.4           T34s
 ========= ========== ======= ============== ====
 
 The hand-off Liberty written by ``make views`` gives the clock tree path
@@ -283,9 +284,9 @@ from each clock port to the registers, as below for an ideal input edge.
 ========= ======== ========== ========== ==========
 Level     Port     Slow       Typical    Fast
 ========= ======== ========== ========== ==========
-jdu_top   core_clk 369 to 502 279 to 378 229 to 326
-jdu_top   apb_pclk 41 to 48   33 to 37   28 to 32
-jdu_slice core_clk 185 to 262 134 to 184 105 to 140
+jdu_top   core_clk 277 to 361 223 to 297 187 to 262
+jdu_top   apb_pclk 40 to 46   31 to 35   27 to 30
+jdu_slice core_clk 133 to 178 102 to 138 84 to 117
 ========= ======== ========== ========== ==========
 
 The port budgets of section 5 count from the mean clock arrival at the
@@ -419,12 +420,12 @@ jdu_top   2     jdu_top          2,647  yes       18.444 / 39.468   PASS
 jdu_top   3     jdu_top          107    yes       21.948 / 42.972   PASS
 jdu_top   4     u_slice0 chain 0 3,193  yes       25.452 / 46.476   PASS
 jdu_top   5     u_slice0 chain 1 3,193  yes       28.956 / 49.98    PASS
-jdu_top   6     u_slice1 chain 0 3,193  yes       160.716 / 165.612 PASS
-jdu_top   7     u_slice1 chain 1 3,193  yes       163.164 / 168.06  PASS
-jdu_top   8     u_slice2 chain 0 3,193  yes       268.86 / 272.22   PASS
-jdu_top   9     u_slice2 chain 1 3,193  yes       270.54 / 273.9    PASS
-jdu_top   10    u_slice3 chain 0 3,193  yes       378.012 / 382.908 PASS
-jdu_top   11    u_slice3 chain 1 3,193  yes       380.46 / 385.356  PASS
+jdu_top   6     u_slice1 chain 0 3,193  yes       153.372 / 158.268 PASS
+jdu_top   7     u_slice1 chain 1 3,193  yes       155.82 / 160.716  PASS
+jdu_top   8     u_slice2 chain 0 3,193  yes       254.172 / 257.532 PASS
+jdu_top   9     u_slice2 chain 1 3,193  yes       255.852 / 259.212 PASS
+jdu_top   10    u_slice3 chain 0 3,193  yes       355.98 / 360.876  PASS
+jdu_top   11    u_slice3 chain 1 3,193  yes       358.428 / 363.324 PASS
 jdu_slice 0     jdu_slice        3,193  yes                         PASS
 jdu_slice 1     jdu_slice        3,193  yes                         PASS
 ========= ===== ================ ====== ========= ================= =====
@@ -462,8 +463,8 @@ routed top's die are given below.
 ==== ===== ======= =========== ==== ===========
 Rail Bumps Columns Column x um Rows Row y um
 ==== ===== ======= =========== ==== ===========
-VDD  30    10      9 to 459    3    13, 63, 113
-VSS  30    10      9 to 459    3    38, 88, 138
+VDD  27    9       9 to 409    3    13, 63, 113
+VSS  18    9       9 to 409    2    38, 88
 ==== ===== ======= =========== ==== ===========
 
 The feed points in ``signoff/jdu_top.sources.toml``, which the top's
@@ -474,8 +475,8 @@ shows.
 ==== ===== ====== ===========
 Rail Layer Points Under a pad
 ==== ===== ====== ===========
-VDD  M9    270    270
-VSS  M9    270    270
+VDD  M9    243    243
+VSS  M9    162    162
 ==== ===== ====== ===========
 
 The chip must place its bumps, or its own grid's feeds onto the block's
@@ -487,16 +488,16 @@ M9, at these positions.
 The static drop may reach 2% on each rail from the bumps to the cells. The
 slice takes 0.5% of it and the top 1.5%, and every macro counts as 1.2 mW.
 The percentages are of 0.7 V. The whole sign-off runs of the two levels
-(runs S17s and T27s) found the drop below, with the feed points of the bump
+(runs S22s and T34s) found the drop below, with the feed points of the bump
 pattern of section 8.2.
 
 ========= ==== ===== ====== ======= ====
 Level     Rail Share Drop   Drop mV Run
 ========= ==== ===== ====== ======= ====
-jdu_slice VDD  0.5%  0.454% 3.18 mV S17s
-jdu_slice VSS  0.5%  0.418% 2.93 mV S17s
-jdu_top   VDD  1.5%  1.10%  7.73 mV T27s
-jdu_top   VSS  1.5%  1.16%  8.09 mV T27s
+jdu_slice VDD  0.5%  0.353% 2.47 mV S22s
+jdu_slice VSS  0.5%  0.324% 2.27 mV S22s
+jdu_top   VDD  1.5%  1.23%  8.58 mV T34s
+jdu_top   VSS  1.5%  1.45%  10.1 mV T34s
 ========= ==== ===== ====== ======= ====
 
 The 2% counts from the bumps, so any drop in the package and above the
@@ -515,23 +516,23 @@ and clock make up the standard cells.
 ====== ============ ========== ============= ===== ====== ==============
 Window Time ns      Sequential Combinational Clock Macro  Standard cells
 ====== ============ ========== ============= ===== ====== ==============
-load   246 to 4012  27.10      7.72          15.82 119.43 50.64
-idle   4106 to 5218 0.38       0.14          3.87  119.31 4.40
+load   246 to 4012  8.54       6.69          10.26 119.43 25.49
+idle   4106 to 5218 0.38       0.07          7.42  119.31 7.87
 ====== ============ ========== ============= ===== ====== ==============
 
 The standard-cell power at full load and idle is summarized below, with the
 workload power that the whole sign-off runs of the two levels reported
-(runs S17s and T27s). Idle power must be at most 15% of full load, and is
-8.68% of it on run T25.
+(runs S22s and T34s). Idle power must be at most 15% of full load, and is
+30.86% of it on run T34, which fails the bar (run record 21).
 
-=============================== ===== ================== ========================================
-Case                            mW    Share              Note
-=============================== ===== ================== ========================================
-full load                       50.64                    2600 jobs, 4945 issue words, 4802 cycles
-idle                            4.40  8.68% of full load PASS
-workload, sign-off of jdu_slice 34.6                     run S17s
-workload, sign-off of jdu_top   198.5                    run T27s
-=============================== ===== ================== ========================================
+=============================== ===== =================== ========================================
+Case                            mW    Share               Note
+=============================== ===== =================== ========================================
+full load                       25.49                     2600 jobs, 4945 issue words, 4802 cycles
+idle                            7.87  30.86% of full load FAIL
+workload, sign-off of jdu_slice 28.6                      run S22s
+workload, sign-off of jdu_top   173.4                     run T34s
+=============================== ===== =================== ========================================
 
 The Macro group comes from the kit's Liberty of ``fakeregfile_64x64`` and
 is nearly the same in both windows. It is no figure of the memory release,
@@ -619,14 +620,13 @@ sdc_check.rpt              comparison of each SDC with the project's constraints
 The Liberty arcs are taken with ``scan_en`` free, so one file covers both
 modes, on the SPEF of the table, which OpenROAD extracts from the DEF with
 the kit's cut resistances, as sign-off extracts it. On layouts S14 and T25
-that SPEF equals the parasitics of the whole runs line for line, and the
+(release 1.2) that SPEF equalled the parasitics of the whole runs line for line, and the
 top's sign-off times the slices by the slice's Liberty views given here.
 The top's layout stages used the slice's flow views, which the router
 characterises on its own extraction (on the slice, 15% more capacitance on
-average over all nets, layout S14). Against those, the hand-off views give
-clock-to-output up to 7.6 ps shorter at the slow corner and 2.7 ps at the
-fast one, setup requirements up to 8.1 ps longer and hold requirements up
-to 2.8 ps longer (``make views-liberty-spread``, run record 18).
+average over all nets, layout S14). On layout S22 the two sets differ by up
+to 8.5 ps, on a clock-to-output arc at the slow corner, and by up to 3.5 ps
+at the fast one (``make views-liberty-spread``).
 
 The SDCs refer to nothing outside themselves. Each holds one mode at one
 corner: every budget is the project's budget plus the clock arrival at its
@@ -698,3 +698,7 @@ The files of the project do not settle the points below.
 * The memory's own power, which replaces the Macro group of section 9.
 * What the workload power of the top's sign-off run includes beside the
   standard cells, which its report does not split.
+* The SRAM set's GDS is empty, so the M4 enclosures of the slice's power
+  vias on the SRAMs' supply stripes stand alone in the merged GDS and break
+  the kit's rule M4.W.3 (run record 21). With the memory release's own GDS
+  they would lie on its stripes; this was not checked.

@@ -53,6 +53,17 @@ S16s    slice     sign-off     +19.4    0      +8.9   n/a       0     4,160    `
 T26s    top       sign-off     +30.7    0      +15.9  n/a       0     6,465    ``18_plain_budgets.rst``
 S17s    slice     sign-off     +19.4    0      +8.9   n/a       0     4,160    ``19_liberty_views.rst``
 T27s    top       sign-off     +30.7    0      +15.9  n/a       0     6,465    ``19_liberty_views.rst``
+T28     top       final        +6.7     0      +16.0  n/a       0     6,530    ``21_area_power.rst``
+T29     top       final        +11.6    0      +13.7  n/a       0     6,266    ``21_area_power.rst``
+T30     top       final        +13.8    0      +13.5  n/a       0     6,133    ``21_area_power.rst``
+S21     slice     final        +52.0    0      +9.7   n/a       0     3,418    ``21_area_power.rst``
+T32     top       final        +9.7     0      +16.1  n/a       0     6,007    ``21_area_power.rst``
+T33     top       final        +8.6     0      +13.3  n/a       0     5,979    ``21_area_power.rst``
+S21s    slice     sign-off     +59.8    0      +10.8  n/a       0     3,432    ``21_area_power.rst``
+S22     slice     final        +42.9    0      +10.2  n/a       0     3,429    ``21_area_power.rst``
+T34     top       final        +11.6    0      +13.5  n/a       0     5,978    ``21_area_power.rst``
+S22s    slice     sign-off     +46.9    0      +10.0  n/a       0     3,442    ``21_area_power.rst``
+T34s    top       sign-off     +16.1    0      +10.8  n/a       150   6,004    ``21_area_power.rst``
 ======= ========= ============ ======== ====== ====== ========= ===== ======== ==========================
 
 From the clock tree on, setup is read in function mode (``scan_en`` held

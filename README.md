@@ -19,65 +19,125 @@ crossbar (light blue). Grey cells are buffers and other cells outside the
 units. It is written by `make images`, with the routed pictures in
 `doc/images/`.
 
-Both levels are signed off. The slice's whole sign-off run S17s, on layout
-S14, ends SIGNOFF PASS with 29 checks passing, and the top's whole run T27s,
-on layout T25, ends SIGNOFF PASS with 30. Both runs were made by
-`make signoff` with `--record`. The release runs of both levels
-(`--release`) also pass, with 30 and 31 checks, and make release 1.2 (git
-tag `release-1.2`, run record 19). Release 1.2 is release 1.1 (run record
-18) with the hand-off Liberty written on sign-off's parasitics, and the top
-is now signed off with the slice's hand-off views. Release 1.1 gave the
-hand-off SDCs plain port budgets that time as sign-off does. The layouts
-are those of release 1.0, and every signed-off figure is unchanged but the
-top's power, which moved by 0.006 mW.
+Release 1.2 (git tag `release-1.2`, run record 19) is the last release
+that the sign-off command signed off, on layouts S14 and T25. Release 1.3,
+which takes area and power out of it at their causes (run records 20 and
+21), is not made yet. Its slice, layout S22, passes: the whole run S22s
+ends SIGNOFF PASS with 30 checks and its release run with 31. Its top,
+layout T34, passes 30 checks in the whole run T34s and fails one, the
+kit's rule M4.W.3 at the power vias over the slices' SRAM pins. Those vias
+have been in the slice's grid since release 1.0, and a window of layout
+S14's GDS shows the same markers, so the earlier whole runs, release 1.2's
+among them, passed only because their sampled windows missed them. Their
+cause is not yet removed (open items).
+
+Release 1.3 keeps the RTL of release 1.2. Synthesis gates the slice's
+storage rows, which took the slice from 25,639 to 16,119 cells and its
+outline from 9,744 to 8,328 um2, and the top repairs hold only on extracted
+wires, which took its hold buffers from 5,601 to 1,647.
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-figure and the run that made it. The figures come from the files of commit
-`f5d8f92`, which the release commit changes only in documents, records
-and the script that prints the integration notes' tables;
+figure and the run that made it. The figures of release 1.3 come from
+layouts S22 and T34, built from commit `92c3034`;
 run records are in `runs/`, and `runs/signoff.csv` holds the figures of the
 whole sign-off runs of both levels (`--record`). The project's own checks
-were run by `make checks CHECKS_STAGE=final` on layouts S14 and T25, read
-with the extraction of runs S17s and T27s.
+were run by `make checks CHECKS_STAGE=final` on layouts S22 and T34, read
+with the extraction of runs S22s and T34s. The bars of release 1.3 (run
+record 21) follow the targets. The top's whole run T34s failed on the DRC
+rule given in the open items; its other checks, whose figures are given
+here, passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, ingress to stage-0 issue | at most 11 cycles | 10 | bench `latency`, runs S17s, T27s |
-| Slice rate | at least 1,000 ops per 1,000 cycles | 1,000 | bench `rate`, runs S17s, T27s |
-| Peak issue rate | at least 2,000 words per 1,000 cycles | 2,000 | bench `peak`, runs S17s, T27s |
-| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | runs S17s, T27s |
-| Mutants | 26 of 30 | slice 26, top 27 | runs S17s, T27s |
-| Setup and hold, slice, all corners and modes | slack at least 0 | +19.4 ps, +8.9 ps | sign-off, run S17s |
-| Setup and hold, top, all corners and modes | slack at least 0 | +30.7 ps, +15.9 ps | sign-off, run T27s |
-| Setup and hold, flat through both levels | slack at least 0 | setup +30.3 ps (slow), hold +8.9 ps (fast), clock-gate enables +123.1 ps (slow) | `make checks`, run T25 |
-| Skew, insertion delay, flat | 100 ps, 595 ps | 80.3 ps, 515.4 ps (slow) | `make checks`, run T25 |
-| Port-register spread, flat | 55.6 ps (5% of the period) | 41.2 ps slow, 35.8 typical, 35.1 fast | `make checks`, run T25 |
-| Static IR drop, slice share | 0.5% | 0.454% VDD, 0.418% VSS (3.18 and 2.93 mV) | sign-off, run S17s |
-| Static IR drop, top share | 1.5% | 1.10% VDD, 1.16% VSS (7.73 and 8.09 mV) | sign-off, run T27s |
-| Idle standard-cell power | at most 15% of full load | 8.68% (4.40 mW against 50.64 mW) | `make checks`, run T25 |
-| Slice outline | at most 9,750 um2 | 98.6 um by 98.8 um, 9,744 um2 | run S17s |
-| Top outline | at most 71,100 um2 | 486.6 um by 146.1 um, 71,077 um2 | run T27s |
-| Clock latency at the ports, sign-off | | slice 239.0 ps, top 475.5 ps (slow) | runs S17s, T27s |
-| Slice utilization | 52% at the floorplan, within 1 point | 51.52% (55.06% routed) | `make checks`, run S14 |
-| Slice size | about 24,000 cells | 22,303 synthesized, 25,639 in the layout | run S17s |
-| Top's own size | planned 28,000 synthesized (specification, section 10) | 27,997 synthesized, 43,488 in the layout | `make synth`, run T27s |
-| SLVT share | at most 25% per level | 0.49% slice, 9.53% top | `make checks` |
-| Withdrawn 128x64 macro | none | none | netlist check in `make synth` |
+| Latency, ingress to stage-0 issue | at most 11 cycles | 10 | bench `latency`, runs S22s, T34s |
+| Slice rate | at least 1,000 ops per 1,000 cycles | 1,000 | bench `rate`, runs S22s, T34s |
+| Peak issue rate | at least 2,000 words per 1,000 cycles | 2,000 | bench `peak`, runs S22s, T34s |
+| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | runs S22s, T34s |
+| Mutants | 26 of 30 | slice 26, top 27 | runs S22s, T34s |
+| Setup and hold, slice, all corners and modes | slack at least 0 | +46.9 ps, +10.0 ps | sign-off, run S22s |
+| Setup and hold, top, all corners and modes | slack at least 0 | +16.1 ps, +10.8 ps | sign-off, run T34s |
+| Setup and hold, flat through both levels | slack at least 0 | setup +21.6 ps (slow), hold +12.8 ps (fast), clock-gate enables +17.3 ps (slow) | `make checks`, run T34 |
+| Skew, insertion delay, flat | 100 ps, 595 ps | 39.6 ps, 392.6 ps (slow) | `make checks`, run T34 |
+| Port-register spread, flat | 55.6 ps (5% of the period) | 19.1 ps slow, 20.7 typical, 21.9 fast | `make checks`, run T34 |
+| Static IR drop, slice share | 0.5% | 0.353% VDD, 0.324% VSS (2.47 and 2.27 mV) | sign-off, run S22s |
+| Static IR drop, top share | 1.5% | 1.23% VDD, 1.45% VSS (8.58 and 10.1 mV) | sign-off, run T34s |
+| Idle standard-cell power | at most 15% of full load | 30.86% (7.87 mW against 25.49 mW), FAIL | `make checks`, run T34 |
+| Slice outline | at most 9,750 um2 | 91.3 um by 91.3 um, 8,328 um2 | run S22s |
+| Top outline | at most 71,100 um2 | 457.2 um by 138.5 um, 63,329 um2 | run T34s |
+| Clock latency at the ports, sign-off | | slice 154.8 ps, top 373.3 ps (slow) | runs S22s, T34s |
+| Slice utilization | 52% at the floorplan, within 1 point | 52.01% (55.54% routed) | `make checks`, run S22 |
+| Slice size | about 24,000 cells | 13,782 synthesized, 16,119 in the layout, with `QUEUE_DEPTH` at its largest value, 8 | run S22s |
+| Top's own size | planned 28,000 synthesized (specification, section 10) | 27,997 synthesized, 39,359 in the layout | `make synth`, run T34s |
+| SLVT share | at most 25% per level | 2.64% slice, 3.92% top | `make checks` |
+| Withdrawn 128x64 macro | none | none | netlist check in `make synth`, fault `withdrawn_sram` |
+
+The bars of release 1.3 against release 1.2 (layouts S14 and T25) are
+below. Cells are counted with fill, decap, taps and macros aside
+(`scripts/cell_growth.py`).
+
+| Bar | Release 1.2 | Release 1.3 | Met |
+|---|---|---|---|
+| Top cells in the layout, at most 38,000 | 43,488 | 39,359 | no, see the open items |
+| Top hold buffers, at most half of T25's (2,800) | 5,601 | 1,647 | yes |
+| Flat standard-cell power at full load, at most 45.5 mW | 50.64 mW | 25.49 mW | yes |
+| Idle power, at most 15% of full load | 8.68% | 30.86% | no, see the open items |
+| Slice cells, no more than S14 | 25,639 | 16,119 | yes |
+| Slice sign-off power, at most 34.6 mW | 34.6 mW | 28.6 mW | yes |
 
 ## Open items
 
-`signoff/pending` is empty: no check of the sign-off command and none of
-the project's own is open. The following were not done, not checked or
-found open at the release.
+`signoff/pending` holds two rows, and the following were not done, not
+checked or found open.
 
+- The top's whole run T34s fails the kit's rule M4.W.3 with 150 markers in
+  129 of its 644 windows. They lie at the M4 enclosures (0.216 um by
+  0.096 um) of the two-row M4 to M5 power vias that the slice's grid puts
+  over its SRAMs' supply pins (`flow/slice_pdn.tcl`). Those vias have been
+  drawn since release 1.0, and a window of layout S14's GDS shows 168 such
+  markers. Every earlier whole run, release 1.2's included, checked a
+  random share of the windows and missed them, so release 1.2's layouts
+  carry them too. The SRAM set's GDS is empty, so each via's M4 enclosure
+  (0.096 um high, four times the minimum width) stands alone in the merged
+  GDS instead of merging into the SRAM's supply stripe. One row of cuts at
+  that connection was tried on a scratch slice and left 208 markers in the
+  same window, so the cause is not yet removed. Drawing the SRAMs' supply
+  stripes into the SRAM set's GDS, or an enclosure of another height, are
+  the next candidates.
+- Idle power fails the project's own check on layouts S22 and T34:
+  7.87 mW against 25.49 mW at full load, 30.86% (at most 15%, pending row
+  `check_idle_power`). The gated storage rows halved the full-load power,
+  and idle rose from 4.40 mW, because the layout hangs the 616 row gates of
+  the four slices on `core_clk` ahead of the slices' root gates (to keep
+  one level of gates, run record 21), so their clock pins and the tree that
+  feeds them toggle while a slice is idle. A probe with the row gates
+  behind the root gates read 4.54 mW against 28.31 mW (16.0%), so neither
+  form meets the bar yet.
+- Release 1.3 is not made: the top's release run was not started, because
+  its whole run failed. The slice's release run passed.
+- The top holds 39,359 cells in layout T34 against release 1.3's bar of
+  38,000 (pending row `top_layout_cells`). Three attempts took it from
+  43,488 (run record 21). About 2,800 of the rest are repeaters on the
+  slices' 2,048 head-word nets along the spine, which only a change of the
+  crossbar would remove.
+- The hold chains of T34 still hold more than the margin on the inputs
+  from the lane completion ports (1,068 buffers, median hold slack 20.7 ps
+  at the fast corner, `make hold-chains`).
+- The scan and reset faults of the project's guards run on netlists that
+  are written from the routed DEF without sign-off's extraction, because
+  the run's own report does not exist until it ends.
 - The top's layout stages time the slices by the slice's flow views, which
   the router characterises on its own parasitics, while sign-off and
-  integration use the hand-off views on sign-off's parasitics. The two
-  differ by up to 8.1 ps at the slice's pins (`make views-liberty-spread`,
-  run record 18, section 7). Both sets give the top's sign-off the same
-  setup and hold slack.
+  integration use the hand-off views. On layout S22 the two differ by up
+  to 8.5 ps at the slice's pins (`make views-liberty-spread`).
+- Checks that sign-off found not applicable, with its reasons: `frozen`
+  (the configuration freezes nothing, since the project has no ECO
+  configuration), `antenna` (the kit has no antenna rules, so no antenna
+  check stands on either level), `levels` at the slice (it holds no
+  hardened block) and `record` in the whole runs (a run with `--record`
+  writes its figures instead of comparing them; the release runs compare
+  them).
 - The slice's five surviving mutants (run record 11) and the top's five
   (run record 18, section 8) change no port behaviour that the interface
   fixes. The top's mutant 92 changes only the order of completions of
