@@ -637,9 +637,9 @@ delay that ignores clock latency; its budget is written as it stands. The
 numbers hold for this layout only. Each SDC must time the block within half
 a picosecond of the project's constraints of its mode and corner
 (``sdc_check.rpt``), and ``make views-sdc-signoff`` holds each to the worst
-slack that the level's whole sign-off run reported. On runs S17s and T27s
+slack that the level's whole sign-off run reported. On runs S22s and T34s
 every written SDC gave sign-off's worst setup and hold slack of its mode
-and corner exactly, to the reported 0.001 ps (run record 18). Both
+and corner exactly, to the reported 0.001 ps (run record 21). Both
 sessions read the
 kit's sequential libraries with the clock gates' conditional falling arc
 made unconditional (``scripts/timer_library.py``): with the kit's own, the

@@ -180,6 +180,15 @@ the port-driver check, an open scan input against the scan shift check and
 a reset tied off against the reset check. Every whole run shows all four
 caught (slice run S22s: 4 of 4 in 16 s).
 
+``make views-sdc-signoff`` passed at both levels: every written SDC gave
+the whole runs' worst setup and hold slack of its mode and corner within
+0.001 ps, and matched the project SDC at all 1,496 (slice) and 2,656 (top)
+port checks within 0.002 ps.
+
+Continuous integration (``bash .ci/run`` with an empty ``HOME``) passed in
+a clean clone of commit ``92c3034`` in about 18 minutes, beside the top's
+whole run.
+
 Four checks were not applicable, each for the reason that sign-off printed.
 ``frozen``: the configuration freezes nothing, because the project holds no
 ECO configuration. ``antenna``: the kit has no antenna rules, so no antenna

@@ -168,7 +168,9 @@ the top's early run reads. Last, it runs the early sign-off of constraints
 and taps at both levels. The function checks of the two levels run side by
 side. `make ci` took 16 to 18 minutes in a clean clone on the earlier
 machine, and 11.5 minutes on a machine of 15 cores (run record 18), or 17
-beside a sign-off run (run record 19). CI runs `bash .ci/run`, which
+beside a sign-off run (run record 19), and 18 minutes in a clean clone of
+commit `92c3034` beside the whole runs of release 1.3 (run record 21). CI
+runs `bash .ci/run`, which
 installs what the project uses and sets `TMPDIR=/tmp` and
 `QT_QPA_PLATFORM=offscreen` before `make ci`. Outside the project's own
 workspace the lock check is N/A, since the locked originals that it
@@ -188,7 +190,10 @@ the views 6, the slice's whole run 11, the top's 36, the SDC comparison
 with sign-off 6 and the checks 40. The release runs of both levels ran
 beside it. The runs of release 1.2 were made by `make signoff` in the same
 clone, which then redid only the views, the runs and the checks
-(run record 19).
+(run record 19). The runs of release 1.3 were made one target at a time
+in the project's own checkout (run record 21); `make signoff` was not run
+from a clean clone for it. Its whole runs took 17 minutes (slice) and 52
+minutes (top) at `THREADS=8`, and the checks about 40.
 
 `THREADS` (4 by default) sets the cores of each sign-off run. Synthesis,
 every layout stage, the equivalence check and the project's checks use four
@@ -210,6 +215,8 @@ below. A target builds whatever earlier results it needs.
 | `make bench`, `make mutants` | the sign-off command's bench or mutant checks of both levels |
 | `make checks` | the project's own checks on the placed levels, after `make place` |
 | `make checks CHECKS_STAGE=final` | the project's own checks on the routed levels, read with the extraction of each level's whole sign-off run |
+| `make power-classes CHECKS_STAGE=final` | the flat power of the load window by level, cell class and flavour |
+| `make hold-chains` | the top's hold buffers grouped by launch and capture, at the fast corner |
 | `make images` | the routed pictures and the floorplan picture in `doc/images` |
 | `make sources` | the top's feed points under the bumps (`signoff/jdu_top.sources.toml`) |
 | `make model` | the two protocol models in `build/model` (outside CI) |
