@@ -29,7 +29,8 @@ kit's rule M4.W.3 at the power vias over the slices' SRAM pins. Those vias
 have been in the slice's grid since release 1.0, and a window of layout
 S14's GDS shows the same markers, so the earlier whole runs, release 1.2's
 among them, passed only because their sampled windows missed them. Their
-cause is not yet removed (open items).
+cause is not yet removed. Of the project's own checks on these layouts,
+idle power fails its bar (open items), and every other passes.
 
 Release 1.3 keeps the RTL of release 1.2. Synthesis gates the slice's
 storage rows, which took the slice from 25,639 to 16,119 cells and its
@@ -88,7 +89,7 @@ below. Cells are counted with fill, decap, taps and macros aside
 
 ## Open items
 
-`signoff/pending` holds two rows, and the following were not done, not
+`signoff/pending` holds three rows, and the following were not done, not
 checked or found open.
 
 - The top's whole run T34s fails the kit's rule M4.W.3 with 150 markers in
