@@ -268,15 +268,18 @@ hold-chains: $(HOLD_CHAINS_DIR)/6_final.v $(HOLD_CHAINS_DIR)/6_final.spef $(CHEC
 	  || { grep -E '^Error' $(CHECKS_DIR)/hold_chains.log; exit 1; }
 	sed -n '/^hold buffers/,$$p' $(CHECKS_DIR)/hold_chains.log
 
-# Power of the load window by level and cell class (a report, no check)
+# Power of one window (POWER_WINDOW, load or idle) by level and cell class
+# (a report, no check)
+POWER_WINDOW ?= load
+
 .PHONY: power-classes
-power-classes: $(CHECKS_DIR)/power_classes.log
+power-classes: $(CHECKS_DIR)/power_classes_$(POWER_WINDOW).log
 	grep -v '^FIGURE' $<
 
-$(CHECKS_DIR)/power_classes.log: $(CHECKS_DIR)/power_load.saif $(call flat_inputs,typical) \
-                                 $(CHECKS_HOME)/window_power.tcl $(CHECKS_HOME)/power_classes.tcl
+$(CHECKS_DIR)/power_classes_%.log: $(CHECKS_DIR)/power_%.saif $(call flat_inputs,typical) \
+                                   $(CHECKS_HOME)/window_power.tcl $(CHECKS_HOME)/power_classes.tcl
 	cd $(CHECKS_ROOT) && $(call flat_env,typical) CLOCK_TREE_BUILT=$(CHECKS_TREE) \
-	  WINDOW=load WINDOW_NS="$$(cat $(CHECKS_DIR)/power_load.window)" SAIF_FILE=$< \
+	  WINDOW=$* WINDOW_NS="$$(cat $(CHECKS_DIR)/power_$*.window)" SAIF_FILE=$< \
 	  SAIF_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
 	  $(STA_CHECK) $(CHECKS_HOME)/power_classes.tcl > $@.tmp 2>&1 \
 	  || { grep -E '^Error' $@.tmp; exit 1; }
