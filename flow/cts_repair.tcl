@@ -45,12 +45,15 @@ proc clock_leaves { root } {
   return $leaves
 }
 
-# Output pin name of a cell with one input and one output, else "".
+# Output pin name of a cell with one input and one output, else "". Clock
+# pins count as inputs: a flip-flop has one signal input besides its clock,
+# and counting signal pins alone once took a synchronizer's flip-flop for a
+# branch buffer, so that an SRAM of layout T35 was clocked from its output.
 proc buffer_output { inst } {
   set inputs 0
   set output ""
   foreach mterm [[$inst getMaster] getMTerms] {
-    if { [$mterm getSigType] != "SIGNAL" } {
+    if { [$mterm getSigType] ni {SIGNAL CLOCK} } {
       continue
     }
     if { [$mterm getIoType] == "INPUT" } {
@@ -68,7 +71,7 @@ proc buffer_output { inst } {
 
 proc buffer_input { inst } {
   foreach mterm [[$inst getMaster] getMTerms] {
-    if { [$mterm getSigType] == "SIGNAL" && [$mterm getIoType] == "INPUT" } {
+    if { [$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] == "INPUT" } {
       return [$mterm getName]
     }
   }
@@ -109,6 +112,10 @@ dict for {key iterms} $pins_of {
   set branch [[[$nearest findITerm [buffer_input $nearest]] getNet] getFirstOutput]
   if { $branch != "NULL" && [buffer_output [$branch getInst]] != "" } {
     set nearest [$branch getInst]
+  }
+
+  if { [buffer_output $nearest] == "" } {
+    utl::error FLW 912 "CTS repair: [$nearest getName] beside [$sram getName] is no buffer"
   }
 
   set name   "clkbuf_sram_$index"
