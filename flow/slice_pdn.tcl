@@ -37,10 +37,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 define_pdn_grid -name sram -macro -cells [lsort -unique $srams] -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.300
-# One row of cuts on each supply pin: the M4 pad that sram_via_pads.tcl
-# adds above each via then leaves the cut 36 nm and 60 nm inside M4 at its
-# bottom and top edges. With the stock two rows, the lower cut keeps 7 nm
-# at the pin's bottom edge, which the kit's V4.M4.EN.1 (11 nm) fails once
-# the enclosure is no longer the pin's own 96 nm.
+# One row of cuts on each supply pin: sram_vias.tcl then lowers each via's
+# M4 enclosure to 72 nm inside the pin, which leaves the cut 36 nm and
+# 12 nm of M4. With the stock two rows the lower cut keeps only 7 nm at the
+# pin's bottom edge, which the kit's V4.M4.EN.1 (11 nm) fails once the
+# enclosure is no longer the pin's own 96 nm.
 add_pdn_connect -grid sram -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid sram -layers {M5 M6}
