@@ -60,7 +60,10 @@ define_pdn_grid -name sram -macro -cells [lsort -unique $srams] -halo {0.5 0.5 0
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 1.200 -offset 0.436
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.480 -pitch 1.536 -offset 0.336
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.536 -pitch 2.160 -offset 0.400
-add_pdn_connect -grid sram -layers {M4 M5}
+# One row of cuts on each supply pin, whose M4 enclosure sram_vias.tcl
+# then lowers to 72 nm inside the pin (the kit's M4.W.3 and V4.M4.EN.1), as
+# in the slice's grid.
+add_pdn_connect -grid sram -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid sram -layers {M7 M8}

@@ -58,6 +58,7 @@ export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export TAPCELL_TCL          = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL              = $(FLOW_DIR)/top_pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/sram_vias.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
