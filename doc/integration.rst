@@ -11,22 +11,20 @@ the slices holds the lane FIFOs and completion skids. The core runs at
 The ports, word formats and registers are given in the interface document,
 and the design behind them in the specification.
 
-These notes describe the layouts of release 1.3, which is not made yet.
-The slice's whole sign-off run and its release run end SIGNOFF PASS. The
-top's whole run passes every check but the kit's rule M4.W.3, at the power
-vias over the slices' SRAM pins, which earlier runs missed by their sampled
-windows, and the idle power of section 9 misses its bar (run record 21).
-Release 1.2 (run record 19) is the last release that sign-off passed. The
-top is timed with the slice's hand-off views of section 11. The points that
-the project's files do not settle are listed in section 13.
+These notes describe the layouts of release 1.3, slice S25 and top T38
+(run record 22). Both levels end SIGNOFF PASS in their whole runs and
+their release runs. Of the project's own checks, the idle power of
+section 9 misses its bar, and every other passes. The top is timed with
+the slice's hand-off views of section 11. The points that the project's
+files do not settle are listed in section 13.
 
 Every table of figures below was printed by
 ``python3 scripts/integration_figures.py`` from the routed databases, the
 checks of ``make checks CHECKS_STAGE=final``, the run records and the
 sign-off settings and the reports of the whole sign-off runs. The script
 stops with an error when a source is missing or cannot be read. The figures
-are those of the slice's layout S22 and the top's layout T34, read by the
-whole runs S22s and T34s.
+are those of the slice's layout S25 and the top's layout T38, read by the
+whole runs S25s and T38s.
 
 1 Outline
 =========
@@ -262,20 +260,20 @@ of 55.6 ps (5% of the period, specification section 8).
 ======= =========== ========= ======= ============== ========== =============
 Corner  Earliest ps Latest ps Skew ps Port spread ps Clock pins On port paths
 ======= =========== ========= ======= ============== ========== =============
-slow    353.1       392.6     39.6    19.1           33,495     7,494
-typical 264.0       305.9     42.0    20.7           33,495     7,494
-fast    214.9       260.1     45.3    21.9           33,495     7,494
+slow    383.4       458.3     74.9    38.3           33,495     7,494
+typical 287.0       357.7     70.7    35.1           33,495     7,494
+fast    234.0       302.8     68.7    34.0           33,495     7,494
 ======= =========== ========= ======= ============== ========== =============
 
 The whole sign-off runs of each level read the register clock latency at the
-slow corner as below (runs S22s and T34s). The slices' clock pins are
+slow corner as below (runs S25s and T38s). The slices' clock pins are
 balanced so that their registers meet the top's mean arrival.
 
 ========= ========== ======= ============== ====
 Level     Latency ps Skew ps Port spread ps Run
 ========= ========== ======= ============== ====
-jdu_slice 154.8      26.3    12.2           S22s
-jdu_top   373.3      36.9    18.4           T34s
+jdu_slice 169.8      28.7    21.2           S25s
+jdu_top   439.6      42.8    14.4           T38s
 ========= ========== ======= ============== ====
 
 The hand-off Liberty written by ``make views`` gives the clock tree path
@@ -284,9 +282,9 @@ from each clock port to the registers, as below for an ideal input edge.
 ========= ======== ========== ========== ==========
 Level     Port     Slow       Typical    Fast
 ========= ======== ========== ========== ==========
-jdu_top   core_clk 277 to 361 223 to 297 187 to 262
-jdu_top   apb_pclk 40 to 46   31 to 35   27 to 30
-jdu_slice core_clk 133 to 178 102 to 138 84 to 117
+jdu_top   core_clk 332 to 455 256 to 360 213 to 311
+jdu_top   apb_pclk 41 to 49   33 to 38   29 to 33
+jdu_slice core_clk 148 to 240 112 to 180 92 to 149
 ========= ======== ========== ========== ==========
 
 The port budgets of section 5 count from the mean clock arrival at the
@@ -442,7 +440,9 @@ mode.
 ---------
 
 The slice has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and
-M5 straps of 0.216 um over its SRAMs. Its supply pins are its M6 straps,
+M5 straps of 0.216 um over its SRAMs, joined to the SRAMs' M4 supply pins
+by one row of cuts under an M4 enclosure 72 nm tall inside each pin (run
+record 22). Its supply pins are its M6 straps,
 which meet the top's M7 straps. The top adds M5 and M6 straps outside the
 slices, M7 straps over the whole die, and an M8 and M9 mesh whose M9
 straps are the block's supply pins. M8 and M9 are 1.5 um straps at a 5 um
@@ -488,16 +488,16 @@ M9, at these positions.
 The static drop may reach 2% on each rail from the bumps to the cells. The
 slice takes 0.5% of it and the top 1.5%, and every macro counts as 1.2 mW.
 The percentages are of 0.7 V. The whole sign-off runs of the two levels
-(runs S22s and T34s) found the drop below, with the feed points of the bump
+(runs S25s and T38s) found the drop below, with the feed points of the bump
 pattern of section 8.2.
 
 ========= ==== ===== ====== ======= ====
 Level     Rail Share Drop   Drop mV Run
 ========= ==== ===== ====== ======= ====
-jdu_slice VDD  0.5%  0.353% 2.47 mV S22s
-jdu_slice VSS  0.5%  0.324% 2.27 mV S22s
-jdu_top   VDD  1.5%  1.23%  8.58 mV T34s
-jdu_top   VSS  1.5%  1.45%  10.1 mV T34s
+jdu_slice VDD  0.5%  0.371% 2.59 mV S25s
+jdu_slice VSS  0.5%  0.342% 2.40 mV S25s
+jdu_top   VDD  1.5%  1.23%  8.60 mV T38s
+jdu_top   VSS  1.5%  1.49%  10.4 mV T38s
 ========= ==== ===== ====== ======= ====
 
 The 2% counts from the bumps, so any drop in the package and above the
@@ -516,22 +516,22 @@ and clock make up the standard cells.
 ====== ============ ========== ============= ===== ====== ==============
 Window Time ns      Sequential Combinational Clock Macro  Standard cells
 ====== ============ ========== ============= ===== ====== ==============
-load   246 to 4012  8.54       6.69          10.26 119.43 25.49
-idle   4106 to 5218 0.38       0.07          7.42  119.31 7.87
+load   246 to 4012  8.53       6.87          10.48 119.43 25.89
+idle   4106 to 5218 0.38       0.08          7.63  119.31 8.09
 ====== ============ ========== ============= ===== ====== ==============
 
 The standard-cell power at full load and idle is summarized below, with the
 workload power that the whole sign-off runs of the two levels reported
-(runs S22s and T34s). Idle power must be at most 15% of full load, and is
-30.86% of it on run T34, which fails the bar (run record 21).
+(runs S25s and T38s). Idle power must be at most 15% of full load, and is
+31.27% of it on run T38, which fails the bar (run record 22).
 
 =============================== ===== =================== ========================================
 Case                            mW    Share               Note
 =============================== ===== =================== ========================================
-full load                       25.49                     2600 jobs, 4945 issue words, 4802 cycles
-idle                            7.87  30.86% of full load FAIL
-workload, sign-off of jdu_slice 28.6                      run S22s
-workload, sign-off of jdu_top   173.4                     run T34s
+full load                       25.89                     2600 jobs, 4945 issue words, 4802 cycles
+idle                            8.09  31.27% of full load FAIL
+workload, sign-off of jdu_slice 28.7                      run S25s
+workload, sign-off of jdu_top   173.8                     run T38s
 =============================== ===== =================== ========================================
 
 The Macro group comes from the kit's Liberty of ``fakeregfile_64x64`` and
@@ -624,8 +624,8 @@ the kit's cut resistances, as sign-off extracts it. On layouts S14 and T25
 top's sign-off times the slices by the slice's Liberty views given here.
 The top's layout stages used the slice's flow views, which the router
 characterises on its own extraction (on the slice, 15% more capacitance on
-average over all nets, layout S14). On layout S22 the two sets differ by up
-to 8.5 ps, on a clock-to-output arc at the slow corner, and by up to 3.5 ps
+average over all nets, layout S14). On layout S25 the two sets differ by up
+to 8.7 ps, on a clock-to-output arc at the slow corner, and by up to 3.8 ps
 at the fast one (``make views-liberty-spread``).
 
 The SDCs refer to nothing outside themselves. Each holds one mode at one
@@ -637,9 +637,9 @@ delay that ignores clock latency; its budget is written as it stands. The
 numbers hold for this layout only. Each SDC must time the block within half
 a picosecond of the project's constraints of its mode and corner
 (``sdc_check.rpt``), and ``make views-sdc-signoff`` holds each to the worst
-slack that the level's whole sign-off run reported. On runs S22s and T34s
+slack that the level's whole sign-off run reported. On runs S25s and T38s
 every written SDC gave sign-off's worst setup and hold slack of its mode
-and corner exactly, to the reported 0.001 ps (run record 21). Both
+and corner exactly, to the reported 0.001 ps (run record 22). Both
 sessions read the
 kit's sequential libraries with the clock gates' conditional falling arc
 made unconditional (``scripts/timer_library.py``): with the kit's own, the
@@ -698,7 +698,9 @@ The files of the project do not settle the points below.
 * The memory's own power, which replaces the Macro group of section 9.
 * What the workload power of the top's sign-off run includes beside the
   standard cells, which its report does not split.
-* The SRAM set's GDS is empty, so the M4 enclosures of the slice's power
-  vias on the SRAMs' supply stripes stand alone in the merged GDS and break
-  the kit's rule M4.W.3 (run record 21). With the memory release's own GDS
-  they would lie on its stripes; this was not checked.
+* The SRAM set's GDS is empty. The M4 to M5 vias of the slice's grid on
+  the SRAMs' supply pins have M4 enclosures 72 nm tall inside the 96 nm
+  pins (run record 22), so the merged GDS meets the kit's rule M4.W.3. The
+  memory release's supply pins are themselves 96 nm tall, a height that
+  the rule forbids; with the release's own GDS its stripes, not the vias,
+  would carry that marker. This was not checked.

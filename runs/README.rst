@@ -64,6 +64,16 @@ S22     slice     final        +42.9    0      +10.2  n/a       0     3,429    `
 T34     top       final        +11.6    0      +13.5  n/a       0     5,978    ``21_area_power.rst``
 S22s    slice     sign-off     +46.9    0      +10.0  n/a       0     3,442    ``21_area_power.rst``
 T34s    top       sign-off     +16.1    0      +10.8  n/a       150   6,004    ``21_area_power.rst``
+S23     slice     final        +42.9    0      +10.2  n/a       1,728 3,429    ``22_release_1_3.rst``
+S24     slice     final        +5.8     0      +14.7  n/a       1,728 3,446    ``22_release_1_3.rst``
+T35     top       final        +10.8    0      +15.1  n/a       0     6,056    ``22_release_1_3.rst``
+T36     top       final        +13.1    0      +11.5  n/a       0     6,074    ``22_release_1_3.rst``
+S25     slice     final        +5.8     0      +14.7  n/a       0     3,446    ``22_release_1_3.rst``
+T37     top       final        +13.1    0      +11.5  n/a       0     6,074    ``22_release_1_3.rst``
+S25s    slice     sign-off     +16.8    0      +13.5  n/a       0     3,460    ``22_release_1_3.rst``
+T37s    top       sign-off     +14.5    0      +10.8  n/a       0     6,100    ``22_release_1_3.rst``
+T38     top       final        +12.4    0      +12.9  n/a       0     6,066    ``22_release_1_3.rst``
+T38s    top       sign-off     +19.0    0      +12.4  n/a       0     6,092    ``22_release_1_3.rst``
 ======= ========= ============ ======== ====== ====== ========= ===== ======== ==========================
 
 From the clock tree on, setup is read in function mode (``scan_en`` held

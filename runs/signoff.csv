@@ -25,16 +25,16 @@ jdu_top,bench_load_end_ns,4012
 jdu_top,bench_load_start_ns,246
 jdu_top,bench_peak_issues_per_kcycle,2000
 jdu_top,bench_slice_ops_per_kcycle,1000
-jdu_top,cell_area_um2,6099.99
+jdu_top,cell_area_um2,6091.68
 jdu_top,core_area_um2,62047.2
 jdu_top,die_area_um2,63329.3
 jdu_top,excepted_endpoints,252
 jdu_top,exceptions,8
-jdu_top,hold_slack_ns,0.010822
+jdu_top,hold_slack_ns,0.012436
 jdu_top,max_delays_ns,1.111
 jdu_top,period_ns,1.111
-jdu_top,power_mw,173.881
-jdu_top,setup_slack_ns,0.014461
+jdu_top,power_mw,173.806
+jdu_top,setup_slack_ns,0.019036
 jdu_top,synth_cells,27985
 jdu_top,timed_endpoints,36400
-jdu_top,wire_length_um,964557
+jdu_top,wire_length_um,952886

@@ -413,7 +413,7 @@ def clocks(top, slice_):
 # Power
 # ----------------------------------------------------------------------------
 # Whole sign-off runs whose reports the tables read
-SIGNOFF_RUNS = {"jdu_slice": "S22s", "jdu_top": "T34s"}
+SIGNOFF_RUNS = {"jdu_slice": "S25s", "jdu_top": "T38s"}
 
 
 def signoff_figures(level):

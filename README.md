@@ -11,7 +11,7 @@ two-port SRAM of the new memory release (24 macros).
 
 ![Floorplan of the top level](doc/images/jdu_top_floorplan.png)
 
-The picture shows the routed top (486.6 um by 146.1 um): the four slices in
+The picture shows the routed top (457.2 um by 138.5 um): the four slices in
 a row (dark blue), the west block with the eight chain table macros in two
 columns (red), the ingress (green), the APB registers (purple) and the
 completion path (orange), and the spine along the south edge with the lane
@@ -19,59 +19,61 @@ crossbar (light blue). Grey cells are buffers and other cells outside the
 units. It is written by `make images`, with the routed pictures in
 `doc/images/`.
 
-Release 1.2 (git tag `release-1.2`, run record 19) is the last release
-that the sign-off command signed off, on layouts S14 and T25. Release 1.3,
-which takes area and power out of it at their causes (run records 20 and
-21), is not made yet. Its slice, layout S22, passes: the whole run S22s
-ends SIGNOFF PASS with 30 checks and its release run with 31. Its top,
-layout T34, passes 30 checks in the whole run T34s and fails one, the
-kit's rule M4.W.3 at the power vias over the slices' SRAM pins. Those vias
-have been in the slice's grid since release 1.0, and a window of layout
-S14's GDS shows the same markers, so the earlier whole runs, release 1.2's
-among them, passed only because their sampled windows missed them. Their
-cause is not yet removed. Of the project's own checks on these layouts,
-idle power fails its bar (open items), and every other passes.
+Release 1.3 (run record 22) is built on layouts S25 and T38 from commit
+`62489be`. Both levels end SIGNOFF PASS in their whole runs with
+`--record` (S25s with 30 checks, T38s with 31), and the slice in its
+release run (`--release`, 31 checks). The top's release run on T38 was
+cut off by a stop of the machine and is being made again; until it passes
+and the tag `release-1.3` is set, release 1.2 (tag `release-1.2`) is the
+release that the sign-off command signed off last. Release 1.3 takes area and power out of release
+1.2 at their causes (run records 20 to 22). Two bars are missed and
+stand in `signoff/pending`: the top's cells, a bar of release 1.3, and the
+idle power, a target of the requirements (at most 15% of full load),
+which fails the project's own check at 31.27% (open items). Every other
+own check passes. Release 1.2 (tag `release-1.2`, layouts S14 and T25) broke
+the kit's rule M4.W.3 at the slice's SRAM supply vias, which its sampled
+DRC windows missed.
 
 Release 1.3 keeps the RTL of release 1.2. Synthesis gates the slice's
-storage rows, which took the slice from 25,639 to 16,119 cells and its
+storage rows, which took the slice from 25,639 to 16,374 cells and its
 outline from 9,744 to 8,328 um2, and the top repairs hold only on extracted
-wires, which took its hold buffers from 5,601 to 1,647.
+wires, which took its hold buffers from 5,601 to 2,513. The SRAM supply
+vias of both levels now meet the kit's rule M4.W.3, which every layout up
+to release 1.2 broke unseen (run record 22).
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
 figure and the run that made it. The figures of release 1.3 come from
-layouts S22 and T34, built from commit `92c3034`;
+layouts S25 and T38, built from commit `62489be`;
 run records are in `runs/`, and `runs/signoff.csv` holds the figures of the
 whole sign-off runs of both levels (`--record`). The project's own checks
-were run by `make checks CHECKS_STAGE=final` on layouts S22 and T34, read
-with the extraction of runs S22s and T34s. The bars of release 1.3 (run
-record 21) follow the targets. The top's whole run T34s failed on the DRC
-rule given in the open items; its other checks, whose figures are given
-here, passed.
+were run by `make checks CHECKS_STAGE=final` on layouts S25 and T38, read
+with the extraction of runs S25s and T38s. The bars of release 1.3 (run
+records 21 and 22) follow the targets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, ingress to stage-0 issue | at most 11 cycles | 10 | bench `latency`, runs S22s, T34s |
-| Slice rate | at least 1,000 ops per 1,000 cycles | 1,000 | bench `rate`, runs S22s, T34s |
-| Peak issue rate | at least 2,000 words per 1,000 cycles | 2,000 | bench `peak`, runs S22s, T34s |
-| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | runs S22s, T34s |
-| Mutants | 26 of 30 | slice 26, top 27 | runs S22s, T34s |
-| Setup and hold, slice, all corners and modes | slack at least 0 | +46.9 ps, +10.0 ps | sign-off, run S22s |
-| Setup and hold, top, all corners and modes | slack at least 0 | +16.1 ps, +10.8 ps | sign-off, run T34s |
-| Setup and hold, flat through both levels | slack at least 0 | setup +21.6 ps (slow), hold +12.8 ps (fast), clock-gate enables +17.3 ps (slow) | `make checks`, run T34 |
-| Skew, insertion delay, flat | 100 ps, 595 ps | 39.6 ps, 392.6 ps (slow) | `make checks`, run T34 |
-| Port-register spread, flat | 55.6 ps (5% of the period) | 19.1 ps slow, 20.7 typical, 21.9 fast | `make checks`, run T34 |
-| Static IR drop, slice share | 0.5% | 0.353% VDD, 0.324% VSS (2.47 and 2.27 mV) | sign-off, run S22s |
-| Static IR drop, top share | 1.5% | 1.23% VDD, 1.45% VSS (8.58 and 10.1 mV) | sign-off, run T34s |
-| Idle standard-cell power | at most 15% of full load | 30.86% (7.87 mW against 25.49 mW), FAIL | `make checks`, run T34 |
-| Slice outline | at most 9,750 um2 | 91.3 um by 91.3 um, 8,328 um2 | run S22s |
-| Top outline | at most 71,100 um2 | 457.2 um by 138.5 um, 63,329 um2 | run T34s |
-| Clock latency at the ports, sign-off | | slice 154.8 ps, top 373.3 ps (slow) | runs S22s, T34s |
-| Slice utilization | 52% at the floorplan, within 1 point | 52.01% (55.54% routed) | `make checks`, run S22 |
-| Slice size | about 24,000 cells | 13,782 synthesized, 16,119 in the layout, with `QUEUE_DEPTH` at its largest value, 8 | run S22s |
-| Top's own size | planned 28,000 synthesized (specification, section 10) | 27,997 synthesized, 39,359 in the layout | `make synth`, run T34s |
-| SLVT share | at most 25% per level | 2.64% slice, 3.92% top | `make checks` |
+| Latency, ingress to stage-0 issue | at most 11 cycles | 10 | bench `latency`, runs S25s, T38s |
+| Slice rate | at least 1,000 ops per 1,000 cycles | 1,000 | bench `rate`, runs S25s, T38s |
+| Peak issue rate | at least 2,000 words per 1,000 cycles | 2,000 | bench `peak`, runs S25s, T38s |
+| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | runs S25s, T38s |
+| Mutants | 26 of 30 | slice 26, top 27 | runs S25s, T38s |
+| Setup and hold, slice, all corners and modes | slack at least 0 | +16.8 ps, +13.5 ps | sign-off, run S25s |
+| Setup and hold, top, all corners and modes | slack at least 0 | +19.0 ps, +12.4 ps | sign-off, run T38s |
+| Setup and hold, flat through both levels | slack at least 0 | setup +16.8 ps (slow), hold +12.4 ps (fast), clock-gate enables +52.0 ps (slow) | `make checks`, run T38 |
+| Skew, insertion delay, flat | 100 ps, 595 ps | 74.9 ps, 458.3 ps (slow) | `make checks`, run T38 |
+| Port-register spread, flat | 55.6 ps (5% of the period) | 38.3 ps slow, 35.1 typical, 34.0 fast | `make checks`, run T38 |
+| Static IR drop, slice share | 0.5% | 0.371% VDD, 0.342% VSS (2.59 and 2.40 mV) | sign-off, run S25s |
+| Static IR drop, top share | 1.5% | 1.23% VDD, 1.49% VSS (8.6 and 10.4 mV) | sign-off, run T38s |
+| Idle standard-cell power | at most 15% of full load | 31.27% (8.09 mW against 25.89 mW), FAIL | `make checks`, run T38 |
+| Slice outline | at most 9,750 um2 | 91.3 um by 91.3 um, 8,328 um2 | run S25s |
+| Top outline | at most 71,100 um2 | 457.2 um by 138.5 um, 63,329 um2 | run T38s |
+| Clock latency at the ports, sign-off | | slice 169.8 ps, top 439.6 ps (slow) | runs S25s, T38s |
+| Slice utilization | 52% at the floorplan, within 1 point | 52.01% (55.76% routed) | `make checks`, run S25 |
+| Slice size | about 24,000 cells | 13,782 synthesized, 16,374 in the layout, with `QUEUE_DEPTH` at its largest value, 8 | run S25s |
+| Top's own size | planned 28,000 synthesized (specification, section 10) | 27,985 synthesized, 40,444 in the layout | `make synth`, run T38s |
+| SLVT share | at most 25% per level | 3.13% slice, 5.41% top | `make checks` |
 | Withdrawn 128x64 macro | none | none | netlist check in `make synth`, fault `withdrawn_sram` |
 
 The bars of release 1.3 against release 1.2 (layouts S14 and T25) are
@@ -80,58 +82,65 @@ below. Cells are counted with fill, decap, taps and macros aside
 
 | Bar | Release 1.2 | Release 1.3 | Met |
 |---|---|---|---|
-| Top cells in the layout, at most 38,000 | 43,488 | 39,359 | no, see the open items |
-| Top hold buffers, at most half of T25's (2,800) | 5,601 | 1,647 | yes |
-| Flat standard-cell power at full load, at most 45.5 mW | 50.64 mW | 25.49 mW | yes |
-| Idle power, at most 15% of full load | 8.68% | 30.86% | no, see the open items |
-| Slice cells, no more than S14 | 25,639 | 16,119 | yes |
-| Slice sign-off power, at most 34.6 mW | 34.6 mW | 28.6 mW | yes |
+| Top cells in the layout, at most 38,000 | 43,488 | 40,444 | no, see the open items |
+| Top hold buffers, at most half of T25's (2,800) | 5,601 | 2,513 | yes |
+| Flat standard-cell power at full load, at most 45.5 mW | 50.64 mW | 25.89 mW | yes |
+| Idle power, at most 15% of full load | 8.68% | 31.27% | no, see the open items |
+| Slice cells, no more than S14 | 25,639 | 16,374 | yes |
+| Slice sign-off power, at most 34.6 mW | 34.6 mW | 28.7 mW | yes |
 
 ## Open items
 
-`signoff/pending` holds three rows, and the following were not done, not
-checked or found open.
+`signoff/pending` holds two rows of the project's own, and the following
+were not done, not checked or found open.
 
-- The top's whole run T34s fails the kit's rule M4.W.3 with 150 markers in
-  129 of its 644 windows. They lie at the M4 enclosures (0.216 um by
-  0.096 um) of the two-row M4 to M5 power vias that the slice's grid puts
-  over its SRAMs' supply pins (`flow/slice_pdn.tcl`). Those vias have been
-  drawn since release 1.0, and a window of layout S14's GDS shows 168 such
-  markers. Every earlier whole run, release 1.2's included, checked a
-  random share of the windows and missed them, so release 1.2's layouts
-  carry them too. The SRAM set's GDS is empty, so each via's M4 enclosure
-  (0.096 um high, four times the minimum width) stands alone in the merged
-  GDS instead of merging into the SRAM's supply stripe. One row of cuts at
-  that connection was tried on a scratch slice and left 208 markers in the
-  same window, so the cause is not yet removed. Drawing the SRAMs' supply
-  stripes into the SRAM set's GDS, or an enclosure of another height, are
-  the next candidates.
-- Idle power fails the project's own check on layouts S22 and T34:
-  7.87 mW against 25.49 mW at full load, 30.86% (at most 15%, pending row
-  `check_idle_power`). The gated storage rows halved the full-load power,
-  and idle rose from 4.40 mW, because the layout hangs the 616 row gates of
-  the four slices on `core_clk` ahead of the slices' root gates (to keep
-  one level of gates, run record 21), so their clock pins and the tree that
-  feeds them toggle while a slice is idle. A probe with the row gates
-  behind the root gates read 4.54 mW against 28.31 mW (16.0%), so neither
-  form meets the bar yet.
-- Release 1.3 is not made: the top's release run was not started, because
-  its whole run failed. The slice's release run passed.
-- The top holds 39,359 cells in layout T34 against release 1.3's bar of
-  38,000 (pending row `top_layout_cells`). Three attempts took it from
-  43,488 (run record 21). About 2,800 of the rest are repeaters on the
+- Idle power fails the project's own check on layouts S25 and T38:
+  8.09 mW against 25.89 mW at full load, 31.27% (at most 15%, pending
+  row `check_idle_power`). The gated
+  storage rows halved the full-load power, so the bar fell to about
+  3.8 mW, and idle rose from 4.40 mW, because the layout hangs the 616 row
+  gates of the four slices on `core_clk` ahead of the slices' root gates,
+  so their clock pins and the tree that feeds them toggle while a slice is
+  idle (4.45 of 7.87 mW on T34, run record 22). Three forms of the row
+  gates were tried: on `core_clk` (30.86% on T34), behind the root gate (a
+  probe read 16.0%, but the top's tree missed the insertion limit), and
+  behind a copy of the root gate (run record 22), whose routed netlists
+  failed the workload in simulation with unknown values on the lanes'
+  issue words, so that no figure could be read; its cause was not found.
+  On T37 the top's tree, the SRAM buffers of both levels and the top's
+  registers and gates draw 3.44 mW at idle by themselves, against a bar
+  of 3.89 mW (`make power-classes CHECKS_STAGE=final POWER_WINDOW=idle`).
+- The top holds 40,444 cells in layout T38 against release 1.3's bar of
+  38,000 (pending row `top_layout_cells`); the best of the attempts was
+  39,169 (T33, run record 21). About 2,800 of them are repeaters on the
   slices' 2,048 head-word nets along the spine, which only a change of the
   crossbar would remove.
-- The hold chains of T34 still hold more than the margin on the inputs
-  from the lane completion ports (1,068 buffers, median hold slack 20.7 ps
-  at the fast corner, `make hold-chains`).
+- The top's hold buffers rose from 1,647 (T34) to 2,513 (T38), within the
+  bar of 2,800. Of T38's, 473 stand on paths from the slices to gated
+  registers of the top that end with a median hold slack of 60.2 ps at the
+  fast corner, far above the margin of 5 ps, and 1,481 on the lane
+  completion words (median 35.2 ps, `make hold-chains`). Why these paths
+  were repaired that far was not found.
+- The SRAM supply vias of both levels were mended in this release (run
+  record 22): the kit's rule M4.W.3 failed at them on every layout from
+  release 1.0 to T37, and release 1.2's layouts carry the fault. The
+  sign-off command judges a random share of the DRC windows (129 of the
+  top's 644), and none of its windows covered the top's chain table, so the
+  fix was also checked by the deck on whole windows over both macro
+  columns of the slice and of the top.
+- The top's static drop on VSS is 1.49% against 1.5% (run T38s), at the
+  chain table's SRAM clock buffers; it was 1.46% on T37, before those
+  macros' vias took one row of cuts.
+- `make signoff` was not run from a clean clone for release 1.3; its runs
+  were made one target at a time in the project's own checkout.
 - The scan and reset faults of the project's guards run on netlists that
   are written from the routed DEF without sign-off's extraction, because
   the run's own report does not exist until it ends.
 - The top's layout stages time the slices by the slice's flow views, which
   the router characterises on its own parasitics, while sign-off and
-  integration use the hand-off views. On layout S22 the two differ by up
-  to 8.5 ps at the slice's pins (`make views-liberty-spread`).
+  integration use the hand-off views. On layout S25 the two differ by up
+  to 8.7 ps at the slice's pins (clock to output at the slow corner,
+  `make views-liberty-spread`).
 - Checks that sign-off found not applicable, with its reasons: `frozen`
   (the configuration freezes nothing, since the project has no ECO
   configuration), `antenna` (the kit has no antenna rules, so no antenna
@@ -170,7 +179,9 @@ and taps at both levels. The function checks of the two levels run side by
 side. `make ci` took 16 to 18 minutes in a clean clone on the earlier
 machine, and 11.5 minutes on a machine of 15 cores (run record 18), or 17
 beside a sign-off run (run record 19), and 18 minutes in a clean clone of
-commit `92c3034` beside the whole runs of release 1.3 (run record 21). CI
+commit `92c3034` beside the whole runs of release 1.3 (run record 21), and
+19 minutes in a clean clone of commit `425c8d7` beside the whole runs of
+its final layouts (run record 22). CI
 runs `bash .ci/run`, which
 installs what the project uses and sets `TMPDIR=/tmp` and
 `QT_QPA_PLATFORM=offscreen` before `make ci`. Outside the project's own
@@ -192,9 +203,12 @@ with sign-off 6 and the checks 40. The release runs of both levels ran
 beside it. The runs of release 1.2 were made by `make signoff` in the same
 clone, which then redid only the views, the runs and the checks
 (run record 19). The runs of release 1.3 were made one target at a time
-in the project's own checkout (run record 21); `make signoff` was not run
-from a clean clone for it. Its whole runs took 17 minutes (slice) and 52
-minutes (top) at `THREADS=8`, and the checks about 40.
+in the project's own checkout (run records 21 and 22); `make signoff` was
+not run from a clean clone for it. Its final whole runs took 30 minutes
+(slice, 4 cores) and 41 minutes (top, 12 cores), and the checks 30. The
+slice's whole run must end before the top's starts: a top run started
+beside it found no slice report and failed power, IR and levels (run
+record 22).
 
 `THREADS` (4 by default) sets the cores of each sign-off run. Synthesis,
 every layout stage, the equivalence check and the project's checks use four
@@ -216,7 +230,7 @@ below. A target builds whatever earlier results it needs.
 | `make bench`, `make mutants` | the sign-off command's bench or mutant checks of both levels |
 | `make checks` | the project's own checks on the placed levels, after `make place` |
 | `make checks CHECKS_STAGE=final` | the project's own checks on the routed levels, read with the extraction of each level's whole sign-off run |
-| `make power-classes CHECKS_STAGE=final` | the flat power of the load window by level, cell class and flavour |
+| `make power-classes CHECKS_STAGE=final` | the flat power of the load window by level, cell class and flavour, or of the idle window with `POWER_WINDOW=idle` |
 | `make hold-chains` | the top's hold buffers grouped by launch and capture, at the fast corner |
 | `make images` | the routed pictures and the floorplan picture in `doc/images` |
 | `make sources` | the top's feed points under the bumps (`signoff/jdu_top.sources.toml`) |
