@@ -249,7 +249,11 @@ jdu_slice S25s     SIGNOFF PASS, 30 checks           30 min     4
 jdu_slice release  SIGNOFF PASS, 31 checks           30 min     4
 jdu_top   T37s     SIGNOFF PASS, 31 checks           47 min     8
 jdu_top   T38s     SIGNOFF PASS, 31 checks           41 min     12
-jdu_top   release  cut off at its gate-level runs        n/a        6
+jdu_top   release  cut off at its gate-level runs    n/a        6
+jdu_slice S25s     SIGNOFF PASS, 30 checks, rebuilt  11 min     4
+jdu_slice release  SIGNOFF PASS, 31 checks, rebuilt  12 min     4
+jdu_top   T38s     SIGNOFF PASS, 31 checks, rebuilt  29 min     6
+jdu_top   release  SIGNOFF PASS, 32 checks, rebuilt  34 min     5
 ========= ======== ================================= ========== =====
 
 .. code-block:: text
@@ -343,5 +347,10 @@ layouts: the slice's and the top's final reports equal S25's and T38's
 (setup +5.8 and +12.4 ps, hold +14.7 and +12.9 ps, no router violation),
 and every committed hand-off view (abstracts, Liberty models and written
 SDCs of both levels) came out byte for byte equal to the one in
-``views/``. The runs of section 5 that follow were made on these rebuilt
-layouts.
+``views/``. On these rebuilt layouts the runs marked rebuilt in
+section 5 were made: S25s and T38s wrote ``runs/signoff.csv`` equal to the
+committed one, and the release runs of both levels passed, the top's
+beside T38s. ``make views-sdc-signoff`` held the slice's written SDCs
+to the slack of S25s within 0.001 ps; the top's comparison and
+``make checks`` were not made again on the rebuilt layouts, and section 6
+gives the run of the earlier machine on the same layouts.

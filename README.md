@@ -19,13 +19,12 @@ crossbar (light blue). Grey cells are buffers and other cells outside the
 units. It is written by `make images`, with the routed pictures in
 `doc/images/`.
 
-Release 1.3 (run record 22) is built on layouts S25 and T38 from commit
-`62489be`. Both levels end SIGNOFF PASS in their whole runs with
-`--record` (S25s with 30 checks, T38s with 31), and the slice in its
-release run (`--release`, 31 checks). The top's release run on T38 was
-cut off by a stop of the machine and is being made again; until it passes
-and the tag `release-1.3` is set, release 1.2 (tag `release-1.2`) is the
-release that the sign-off command signed off last. Release 1.3 takes area and power out of release
+Release 1.3 (git tag `release-1.3`, run record 22) is the release that
+the sign-off command signed off last, on layouts S25 and T38 built from
+commit `62489be`. Both levels end SIGNOFF PASS in their whole runs with
+`--record` (S25s with 30 checks, T38s with 31) and in their release runs
+(`--release`, the slice with 31 checks, the top with 32), all made on
+layouts rebuilt from an empty build folder (run record 22, section 8). Release 1.3 takes area and power out of release
 1.2 at their causes (run records 20 to 22). Two bars are missed and
 stand in `signoff/pending`: the top's cells, a bar of release 1.3, and the
 idle power, a target of the requirements (at most 15% of full load),
@@ -131,8 +130,13 @@ were not done, not checked or found open.
 - The top's static drop on VSS is 1.49% against 1.5% (run T38s), at the
   chain table's SRAM clock buffers; it was 1.46% on T37, before those
   macros' vias took one row of cuts.
-- `make signoff` was not run from a clean clone for release 1.3; its runs
-  were made one target at a time in the project's own checkout.
+- `make signoff` was not run as one command from a clean clone for
+  release 1.3; its targets were run one at a time from an empty build
+  folder, which rebuilt both layouts and every committed view byte for
+  byte (run record 22, section 8). On the rebuilt layouts the top's
+  written SDCs were not held to T38s again (`make views-sdc-signoff`),
+  nor was `make checks` made again; the figures above come from the same
+  layouts before the rebuild.
 - The scan and reset faults of the project's guards run on netlists that
   are written from the routed DEF without sign-off's extraction, because
   the run's own report does not exist until it ends.
