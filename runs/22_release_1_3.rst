@@ -350,7 +350,7 @@ SDCs of both levels) came out byte for byte equal to the one in
 ``views/``. On these rebuilt layouts the runs marked rebuilt in
 section 5 were made: S25s and T38s wrote ``runs/signoff.csv`` equal to the
 committed one, and the release runs of both levels passed, the top's
-beside T38s. ``make views-sdc-signoff`` held the slice's written SDCs
-to the slack of S25s within 0.001 ps; the top's comparison and
-``make checks`` were not made again on the rebuilt layouts, and section 6
-gives the run of the earlier machine on the same layouts.
+beside T38s. ``make views-sdc-signoff`` held the written SDCs of both
+levels to the slack of S25s and T38s within 0.001 ps. ``make checks`` was
+not made again on the rebuilt layouts; section 6 gives the run of the
+earlier machine on the same layouts.

@@ -133,9 +133,9 @@ were not done, not checked or found open.
 - `make signoff` was not run as one command from a clean clone for
   release 1.3; its targets were run one at a time from an empty build
   folder, which rebuilt both layouts and every committed view byte for
-  byte (run record 22, section 8). On the rebuilt layouts the top's
-  written SDCs were not held to T38s again (`make views-sdc-signoff`),
-  nor was `make checks` made again; the figures above come from the same
+  byte (run record 22, section 8). On the rebuilt layouts `make views-sdc-signoff`
+  held both levels' written SDCs to S25s and T38s within 0.001 ps, but
+  `make checks` was not made again; its figures above come from the same
   layouts before the rebuild.
 - The scan and reset faults of the project's guards run on netlists that
   are written from the routed DEF without sign-off's extraction, because
