@@ -6,8 +6,9 @@ The architecture plan was reviewed twice before design work, each time by
 readers who had only the requirements and the plan and who worked concrete
 cases through it. The first review gave findings R1 to R15, the second cases
 S1 to S6. Verification later gave finding V1, and the clock gating plan for
-idle power had a review of its own before its RTL work (C1 to C13). This
-document keeps the result. Where a fix differs from the one
+idle power had a review of its own before its RTL work (C1 to C13), as did
+the storage row gates (G1 to G6) and the two-level gating of release 1.4
+(D1 to D13). This document keeps the result. Where a fix differs from the one
 the review suggested, the specification gives the design that was built.
 
 1 Findings
@@ -274,3 +275,64 @@ on the unchanged RTL, and the layout flow moves them onto ``core_clk``
 ahead of the root gate, whose enable holds every write. Sign-off's
 equivalence check and the project's proof of the placed slice judge that
 move.
+
+6 Two-level gating review
+=========================
+
+Release 1.4 reopens the RTL for idle power (run record 22, section 3). Its
+plan, in section 8 of the specification, was read against the
+requirements, run records 20 to 22 and the RTL by a reviewer who had no
+part in the change, before the RTL work, with the aim of breaking it. The
+plan then had branch gates over the slice's storage rows and over three
+units of the top, and SRAM port gates opened by the ports' own enables.
+The findings and their outcome are listed below.
+
+===== ================================== ======== ====================================== ============================
+Item  Failing case                       Severity Fix                                    Covered by
+===== ================================== ======== ====================================== ============================
+D1    The rows behind a copy of the root serious  The cause of X1's unknown lane words   ``workload`` on the routed
+      gate are the form of layout X1,             is traced on a rebuilt X1 (run record  netlists of both levels;
+      whose routed netlists gave unknown          23). A small zero-delay case of two    sign-off's gate-level runs
+      lane issue words at cycle 249 of            gate levels, buffered branches and
+      ``workload``. No cause was found.           flip-flop data showed no race.
+D2    The plan gives no idle figure.     serious  Idle and load power are read on the    ``check_idle_power``; the
+      S20, with the slices shut the same          new form after the clock tree, before  idle split by class
+      way, read 16.0% in a probe.                 routing.
+D3    Top branch enables take port and   serious  Top branch gates dropped; the top      flat gating setup check,
+      cross-die terms (``issued`` from            keeps one level.                       both corners
+      ``lane_issue_ready`` in every
+      arbiter's count gate, the slices'
+      ``retire_valid``, 64
+      ``lane_enqueue`` bits).
+D4    With top branches, the top's       serious  Top branch gates dropped. The chain    flat skew, port spread and
+      registers stand at three depths             table's SRAM gates are leaf gates on   insertion checks
+      against the skew and port spread            ``core_clk``.
+      limits; padded, S20's top reached
+      689 ps.
+D5    The SRAM gate enables are late:    serious  Read gates open on ``s0_valid`` in the flat gating setup check;
+      the slice's read enable is the S0           slice and on ``read_active`` (a head   slice setup at the slow
+      choice with its bank bit, and the           or a lookup of the completion pipe) at corner
+      chain table's the pipe's pick.              the top. Write gates take the write
+                                                  enables, which are registers.
+D6    The SRAM model checks ``wen_in``   advice   No change: both gated clocks rise at   ``order``, ``peak``
+      at ``rclk``; the clocks are now             the same edge, and a read and a write
+      two gated nets.                             of one row in one cycle never occur.
+D7    Arbiter free flip-flops would      advice   Not applicable once the top branches   equivalence with gates as
+      share the crossbar's branch clock.          were dropped.                          enables
+D8    Insertion grows by the branch      advice   Read after the clock tree on the new   flat insertion check
+      gate and its net (458.3 against             form, before routing.
+      595 ps).
+D9    X1 took 956 hold buffers (S24:     advice   Counted for each layout of the new     ``make hold-chains``; cell
+      765) and its top 42,760 cells.              form.                                  counts in the run record
+D10   The plan called the root gate a    advice   Section 8 now lists the root gate as   reading of section 8
+      branch with flip-flops beneath.             a gate beside ``u_row_gate``.
+D11   Gates read as enables do not       advice   Section 8 states that the gates rest   bench on the RTL
+      prove a black-box macro unchanged.          on the macro ignoring a port whose
+                                                  enable is low.
+D12   Unknown enables at the start, or   none     A branch output is low while           four-state reset run
+      in reset, through two latches.              ``core_clk`` is low, so both latches
+                                                  open in the same phase.
+D13   The root enable holds every row    none     None needed.                           equivalence; scan shift run
+      write, the clear, scan, latency
+      and rate.
+===== ================================== ======== ====================================== ============================

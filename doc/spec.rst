@@ -256,14 +256,14 @@ grant. The head's D input still clears it outside a grant, so the head is
 zero in every cycle without a grant. Only the reset register,
 ``clear_done`` and the S2 load flag stay on the ungated clock.
 
-The storage rows behind the root gate take a further gate each from
-synthesis (release 1.3): every lane queue row, every job FIFO entry and
-every completion FIFO entry, opened by its write and by the reset, with at
-most 33 flip-flops behind one gate. The RTL is unchanged. The layout flow
-hangs these gates on ``core_clk`` ahead of the root gate, whose enable
-holds every write, so that they stand one level deep like the others, and
-ties their test enables to ``scan_en``. The table below gives them for one
-slice.
+The storage rows take a further gate each from synthesis: every lane
+queue row, every job FIFO entry and every completion FIFO entry, opened by
+its write and by the reset, with at most 33 flip-flops behind one gate.
+Since release 1.4 these row gates stand behind a gate of their own, a copy
+of the root gate with the root enable (``u_row_gate``), so that at idle
+neither the rows' gates nor the tree that feeds them toggle. The root
+gate's own net carries flip-flops only, and the copy's net gates only
+(section 8). The table below gives the row gates of one slice.
 
 =============================== ======= ============================================
 Registers                       Gates   Enable
@@ -384,15 +384,55 @@ Only valid, ready, grant and activity flip-flops, the reset registers, the
 synchronizers and the APB domain stay on ungated leaves (428 flip-flops at
 the top and 3 in each slice, out of 8,066 and 6,439).
 
-Gates stand beside their registers, one level deep, with at most 33
-flip-flops each (302 at the top, 180 in each slice with its root gate), so
-that the tree builder sees every gate at the same depth between the root and
-the leaves. A gate sees the clock edge before its flip-flops, by its own
-delay of about 34 ps and its leaf net, and needs 55 to 85 ps of enable setup
-at the slow corner. Enables therefore come from flip-flops, or from input
-ports through short logic. Gates are the kit's integrated clock gate behind
-``jdu_clock_gate``, with the test enable tied to ``scan_en``, so that shift
-mode clocks every register.
+Gates stand in up to two levels (release 1.4). In each slice a branch
+gate, a copy of the root gate with the root enable (``u_row_gate``), feeds
+only the 154 storage-row gates, so that at idle neither those gates nor the
+tree that feeds them toggle. The root gate's own net keeps flip-flops only,
+and every other gate stays one level deep on ``core_clk``. The tree builder
+then sees flip-flops behind one gate and gates behind one gate, and
+balances the two branches against each other at ``core_clk``. The table
+below lists the gates of one slice by depth.
+
+=============================== ======= ====================================
+Gates                           Number  Clock
+=============================== ======= ====================================
+Root gate                       1       ``core_clk``
+Row branch gate                 1       ``core_clk``
+Boundary leaf gates             25      ``core_clk``
+SRAM port gates                 8       ``core_clk``
+Storage-row gates               154     the row branch gate
+=============================== ======= ====================================
+
+The top keeps one level. Branch gates over the top's units were planned
+and dropped before the RTL (design review, findings D3 and D4): their
+enables would take port and cross-die terms (``lane_issue_ready`` into
+every arbiter's count gate, the slices' ``retire_valid``), and the top's
+registers would stand at three depths against the skew and port spread
+limits.
+
+Each SRAM port takes a gate of its own in the macro wrapper, so that a
+macro's clock pins toggle only in a cycle that may access it. The write
+gate opens on the write enable, which comes from a register. The read
+enable is chosen late in the cycle, so the read gate opens on a wider
+condition from registers: the S0 choice without its bank bit in the slice
+(``s0_valid``), and any head or lookup of the completion pipeline at the
+top (``read_active``). The macro ignores a port whose enable is low, so the
+gates change nothing that it does. The macros have no reset, and the
+slice's clear writes every row through the write enable, so the SRAM gates
+take no reset term. Their clock pins hang on the gates, which stand at the
+depth of the leaf gates.
+
+At idle the trunk from ``core_clk`` to every gate, the slice clock pins
+and the ungated flip-flops keep running, with the top's whole tree. A gate
+sees the clock edge before its flip-flops, by its own delay of about 34 ps
+and its leaf net, and needs 55 to 85 ps of enable setup at the slow
+corner. A row gate behind the branch gate sees its edge one gate later
+than the leaf gates beside the root gate. Enables therefore come from
+flip-flops, or from input ports through short logic. Gates are the kit's
+integrated clock gate behind ``jdu_clock_gate``, with the test enable tied
+to ``scan_en``, so that shift mode clocks every register through both
+levels. Leaf gates hold at most 33 flip-flops each (302 at the top and 180
+in each slice with its root gate, before the branch and SRAM gates).
 
 The port budgets count from the mean clock arrival of the registers on port
 paths, and sign-off times each port path from its own register's arrival, so
