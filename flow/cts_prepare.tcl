@@ -10,8 +10,10 @@ set block [ord::get_db_block]
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the registers beside them. Their clock pins are taken off
 # the clock net here and hung on the register tree once it stands
-# (cts_repair.tcl, in the same session).
+# (cts_repair.tcl, in the same session). A pin behind its own port gate
+# stays: the gate is a sink at the depth of the leaf gates.
 set ::sram_clock_pins {}
+set gated_pins 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![$master isBlock] || \
@@ -27,11 +29,16 @@ foreach inst [$block getInsts] {
     if { $net == "NULL" } {
       continue
     }
+    set driver [$net getFirstOutput]
+    if { $driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      incr gated_pins
+      continue
+    }
     lappend ::sram_clock_pins $iterm [$net getName]
     $iterm disconnect
   }
 }
-utl::report "CTS prepare: [expr { [llength $::sram_clock_pins] / 2 }] SRAM clock pins set aside"
+utl::report "CTS prepare: [expr { [llength $::sram_clock_pins] / 2 }] SRAM clock pins set aside, $gated_pins behind gates"
 
 # ----------------------------------------------------------------------------
 # Clock wires

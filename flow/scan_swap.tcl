@@ -71,27 +71,12 @@ utl::report "Scan swap: [expr { [llength $swaps] / 2 }] flip-flops swapped,\
 # ----------------------------------------------------------------------------
 # Synthesis ties the test enable of the gates that it puts on register
 # enables low. Shift mode must clock every flip-flop, so these take scan_en,
-# and a tie that then drives nothing goes.
-#
-# A gate of synthesis behind a gate of the RTL takes that gate's own clock
-# instead. The slice's storage rows sit on its root gate, whose enable holds
-# every write (busy), so the row gate opens only where the root gate does,
-# and one level of gates keeps the tree as shallow as the plan has it. Two
-# levels took the slice's clock tree path from 254 to 453 ps at the slow
-# corner. Equivalence with the RTL is proved on the placed netlist.
-set gates  0
-set lifted 0
+# and a tie that then drives nothing goes. The slice's storage-row gates
+# keep their clock, the row gate of the RTL.
+set gates 0
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] || ![string match *clockgate* [$inst getName]] } {
     continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set driver    [[$clock_pin getNet] getFirstOutput]
-  if { $driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
-    set root_clock [[[$driver getInst] findITerm CLK] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $root_clock
-    incr lifted
   }
 
   set test_pin [$inst findITerm SE]
@@ -111,4 +96,4 @@ foreach inst [$block getInsts] {
   }
   incr gates
 }
-utl::report "Scan swap: $gates clock gates of synthesis take scan_en, $lifted of them the clock ahead of their RTL gate"
+utl::report "Scan swap: $gates clock gates of synthesis take scan_en"

@@ -6,6 +6,7 @@ module jdu_chain_table
   import jdu_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         scan_en,
 
   // write port from the ingress
   input  logic                         write_valid,
@@ -14,6 +15,7 @@ module jdu_chain_table
 
   // read port of each completion pipeline, banks 2s and 2s+1
   input  logic [SLICES-1:0]            read_valid,
+  input  logic [SLICES-1:0]            read_active,
   input  logic [SLICES-1:0][6:0]       read_handle,
   output logic [SLICES-1:0][63:0]      read_data
 );
@@ -42,13 +44,15 @@ module jdu_chain_table
   // --------------------------------------------------------------------------
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     jdu_sram_64x64 u_sram (
-      .clk          (clk),
-      .read_enable  (bank_read[bank]),
-      .read_addr    (bank_read_row[bank]),
-      .read_data    (bank_data[bank]),
-      .write_enable (bank_write[bank]),
-      .write_addr   (write_handle[5:0]),
-      .write_data   (write_data)
+      .clk               (clk),
+      .scan_en           (scan_en),
+      .read_clock_enable (read_active[bank / 2]),
+      .read_enable       (bank_read[bank]),
+      .read_addr         (bank_read_row[bank]),
+      .read_data         (bank_data[bank]),
+      .write_enable      (bank_write[bank]),
+      .write_addr        (write_handle[5:0]),
+      .write_data        (write_data)
     );
   end
 

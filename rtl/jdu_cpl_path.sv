@@ -23,6 +23,7 @@ module jdu_cpl_path
 
   // chain table reads
   output logic [SLICES-1:0]               read_valid,
+  output logic [SLICES-1:0]               read_active,
   output logic [SLICES-1:0][6:0]          read_handle,
   input  logic [SLICES-1:0][63:0]         read_data,
 
@@ -147,6 +148,7 @@ module jdu_cpl_path
       .row_write       (row_write),
       .row_handle      (row_handle),
       .read_valid      (read_valid[slice]),
+      .read_active     (read_active[slice]),
       .read_handle     (read_handle[slice]),
       .read_data       (read_data[slice]),
       .cpl_valid       (cpl_valid[slice]),

@@ -24,6 +24,7 @@ module jdu_cpl_pipe
 
   // chain table read
   output logic                    read_valid,
+  output logic                    read_active,
   output logic [6:0]              read_handle,
   input  logic [63:0]             read_data,
 
@@ -146,6 +147,7 @@ module jdu_cpl_pipe
 
   // While the lookup stage waits, its row is read again
   assign read_valid  = lookup_open ? picked_valid : lookup_valid;
+  assign read_active = picked_valid | lookup_valid;
   assign read_handle = lookup_open ? picked.word.handle : lookup.word.handle;
 
   always_ff @(posedge clk) begin

@@ -163,43 +163,51 @@ module jdu_flow_pipe
   assign read_enable[3] = s0_valid & s0_op.set[6];
 
   jdu_sram_64x64 u_way0_bank0 (
-    .clk          (core_clk),
-    .read_enable  (read_enable[0]),
-    .read_addr    (s0_op.set[5:0]),
-    .read_data    (read_data[0]),
-    .write_enable (write_enable[0]),
-    .write_addr   (write_row),
-    .write_data   (write_data)
+    .clk               (core_clk),
+    .scan_en           (scan_en),
+    .read_clock_enable (s0_valid),
+    .read_enable       (read_enable[0]),
+    .read_addr         (s0_op.set[5:0]),
+    .read_data         (read_data[0]),
+    .write_enable      (write_enable[0]),
+    .write_addr        (write_row),
+    .write_data        (write_data)
   );
 
   jdu_sram_64x64 u_way0_bank1 (
-    .clk          (core_clk),
-    .read_enable  (read_enable[1]),
-    .read_addr    (s0_op.set[5:0]),
-    .read_data    (read_data[1]),
-    .write_enable (write_enable[1]),
-    .write_addr   (write_row),
-    .write_data   (write_data)
+    .clk               (core_clk),
+    .scan_en           (scan_en),
+    .read_clock_enable (s0_valid),
+    .read_enable       (read_enable[1]),
+    .read_addr         (s0_op.set[5:0]),
+    .read_data         (read_data[1]),
+    .write_enable      (write_enable[1]),
+    .write_addr        (write_row),
+    .write_data        (write_data)
   );
 
   jdu_sram_64x64 u_way1_bank0 (
-    .clk          (core_clk),
-    .read_enable  (read_enable[2]),
-    .read_addr    (s0_op.set[5:0]),
-    .read_data    (read_data[2]),
-    .write_enable (write_enable[2]),
-    .write_addr   (write_row),
-    .write_data   (write_data)
+    .clk               (core_clk),
+    .scan_en           (scan_en),
+    .read_clock_enable (s0_valid),
+    .read_enable       (read_enable[2]),
+    .read_addr         (s0_op.set[5:0]),
+    .read_data         (read_data[2]),
+    .write_enable      (write_enable[2]),
+    .write_addr        (write_row),
+    .write_data        (write_data)
   );
 
   jdu_sram_64x64 u_way1_bank1 (
-    .clk          (core_clk),
-    .read_enable  (read_enable[3]),
-    .read_addr    (s0_op.set[5:0]),
-    .read_data    (read_data[3]),
-    .write_enable (write_enable[3]),
-    .write_addr   (write_row),
-    .write_data   (write_data)
+    .clk               (core_clk),
+    .scan_en           (scan_en),
+    .read_clock_enable (s0_valid),
+    .read_enable       (read_enable[3]),
+    .read_addr         (s0_op.set[5:0]),
+    .read_data         (read_data[3]),
+    .write_enable      (write_enable[3]),
+    .write_addr        (write_row),
+    .write_data        (write_data)
   );
 
   // ---------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module jdu_lane_queues
 (
   input  logic                core_clk,
   input  logic                gated_clk,
+  input  logic                row_clk,
   input  logic                rst_n,
   input  logic                scan_en,
 
@@ -37,6 +38,7 @@ module jdu_lane_queues
     jdu_queue_lane u_queue (
       .core_clk     (core_clk),
       .gated_clk    (gated_clk),
+      .row_clk      (row_clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
       .write        (lane_write[lane]),

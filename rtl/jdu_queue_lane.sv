@@ -7,6 +7,7 @@ module jdu_queue_lane
 (
   input  logic         core_clk,
   input  logic         gated_clk,
+  input  logic         row_clk,
   input  logic         rst_n,
   input  logic         scan_en,
 
@@ -47,7 +48,7 @@ module jdu_queue_lane
   // ---------------------------------------------------------------------------
   // Storage and pointers
   // ---------------------------------------------------------------------------
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge row_clk) begin
     if (!rst_n) begin
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
         store[entry] <= '0;

@@ -44,6 +44,7 @@ module jdu_slice
   // ---------------------------------------------------------------------------
   logic rst_n;
   logic gated_clk;
+  logic row_clk;
   logic gate_enable;
   logic in_busy;
   logic pipe_busy;
@@ -65,6 +66,16 @@ module jdu_slice
     .gated_clk   (gated_clk)
   );
 
+  // The storage rows' own gates hang on a copy of the root gate, so that
+  // the root gate's net carries flip-flops only and the copy's net gates
+  // only, and the tree builder balances both at core_clk.
+  jdu_clock_gate u_row_gate (
+    .clk         (core_clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
   // ---------------------------------------------------------------------------
   // Input FIFOs
   // ---------------------------------------------------------------------------
@@ -81,6 +92,7 @@ module jdu_slice
   jdu_slice_in u_in (
     .core_clk     (core_clk),
     .gated_clk    (gated_clk),
+    .row_clk      (row_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .job_valid    (job_valid),
@@ -142,6 +154,7 @@ module jdu_slice
   jdu_lane_queues u_queues (
     .core_clk     (core_clk),
     .gated_clk    (gated_clk),
+    .row_clk      (row_clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .write        (queue_write),

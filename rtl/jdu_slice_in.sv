@@ -7,6 +7,7 @@ module jdu_slice_in
 (
   input  logic         core_clk,
   input  logic         gated_clk,
+  input  logic         row_clk,
   input  logic         rst_n,
   input  logic         scan_en,
 
@@ -141,7 +142,7 @@ module jdu_slice_in
   assign job_ready  = job_unread | job_valid_q;
   assign job_head   = job_unread ? job_store[job_read_ptr[JOB_PTR_BITS-1:0]] : job_op_q;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge row_clk) begin
     if (!rst_n) begin
       for (int entry = 0; entry < JOB_FIFO_DEPTH; entry++) begin
         job_store[entry] <= '0;
@@ -201,7 +202,7 @@ module jdu_slice_in
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge row_clk) begin
     if (!rst_n) begin
       for (int entry = 0; entry < CPL_FIFO_DEPTH; entry++) begin
         cpl_store[entry] <= '0;

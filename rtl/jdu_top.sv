@@ -215,15 +215,18 @@ module jdu_top
   // Chain table
   // --------------------------------------------------------------------------
   logic [SLICES-1:0]         read_valid;
+  logic [SLICES-1:0]         read_active;
   logic [SLICES-1:0][6:0]    read_handle;
   logic [SLICES-1:0][63:0]   read_data;
 
   jdu_chain_table u_chain_table (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .write_valid  (row_write),
     .write_handle (row_handle),
     .write_data   (row_data),
     .read_valid   (read_valid),
+    .read_active  (read_active),
     .read_handle  (read_handle),
     .read_data    (read_data)
   );
@@ -246,6 +249,7 @@ module jdu_top
     .row_write      (row_write),
     .row_handle     (row_handle),
     .read_valid     (read_valid),
+    .read_active    (read_active),
     .read_handle    (read_handle),
     .read_data      (read_data),
     .cpl_valid      (cpl_valid),
