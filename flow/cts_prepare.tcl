@@ -10,10 +10,14 @@ set block [ord::get_db_block]
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the registers beside them. Their clock pins are taken off
 # the clock net here and hung on the register tree once it stands
-# (cts_repair.tcl, in the same session). A pin behind its own port gate
-# stays: the gate is a sink at the depth of the leaf gates.
+# (cts_repair.tcl, in the same session). An SRAM port behind a gate of its
+# own keeps its pin on the gate, and the gate's clock input is set aside
+# instead. Left on the tree, the top's SRAM gates drew delay chains of some
+# 700 buffers (layout T39), and on a leaf net they clocked the SRAMs as
+# late as the gated registers, which took 370 more hold buffers on the
+# slice's write data (layout S27).
 set ::sram_clock_pins {}
-set gated_pins 0
+set ::sram_gate_pins  {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![$master isBlock] || \
@@ -31,14 +35,18 @@ foreach inst [$block getInsts] {
     }
     set driver [$net getFirstOutput]
     if { $driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
-      incr gated_pins
+      set gate_clock [[$driver getInst] findITerm CLK]
+      if { [$gate_clock getNet] != "NULL" } {
+        lappend ::sram_gate_pins $gate_clock [[$gate_clock getNet] getName]
+        $gate_clock disconnect
+      }
       continue
     }
     lappend ::sram_clock_pins $iterm [$net getName]
     $iterm disconnect
   }
 }
-utl::report "CTS prepare: [expr { [llength $::sram_clock_pins] / 2 }] SRAM clock pins set aside, $gated_pins behind gates"
+utl::report "CTS prepare: [expr { [llength $::sram_clock_pins] / 2 }] SRAM clock pins and [expr { [llength $::sram_gate_pins] / 2 }] SRAM gates set aside"
 
 # ----------------------------------------------------------------------------
 # Clock wires

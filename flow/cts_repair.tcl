@@ -12,7 +12,7 @@
 # allows, and its inputs need fewer hold buffers. The walk stops at clock
 # gates, so an ungated SRAM stays ungated.
 
-proc clock_leaves { root } {
+proc clock_leaves { root { gates 0 } } {
   set leaves {}
   set nets [list $root]
   set seen {}
@@ -34,7 +34,7 @@ proc clock_leaves { root } {
           lappend nets $next
         }
       } elseif { ![[[$iterm getInst] getMaster] isBlock] && \
-                 ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+                 ($gates || ![string match ICG* [[[$iterm getInst] getMaster] getName]]) } {
         incr registers
       }
     }
@@ -135,6 +135,44 @@ dict for {key iterms} $pins_of {
 }
 global_connect
 utl::report "CTS repair: SRAM clock buffers [join $joined {, }]"
+
+# ----------------------------------------------------------------------------
+# SRAM gates onto the branch nets
+# ----------------------------------------------------------------------------
+# A gate's own delay takes the place of the leaf buffer, so each SRAM gate
+# hangs on the branch net that feeds the leaf buffer nearest to it, and its
+# SRAM is clocked about as far ahead of the registers as an ungated one.
+# The repairs leave clock nets alone, and an ICGx1 took 93 ps at the fast
+# corner to drive an SRAM clock pin (layout S28), so the gates are sized
+# here.
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set hung {}
+foreach {iterm net_name} $::sram_gate_pins {
+  set gate [$iterm getInst]
+  lassign [$gate getLocation] x y
+  set nearest  ""
+  set distance 0
+  foreach leaf [clock_leaves [$block findNet $net_name] 1] {
+    set driver [$leaf getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set d [expr { abs($dx - $x) + abs($dy - $y) }]
+    if { $nearest == "" || $d < $distance } {
+      set nearest  [$driver getInst]
+      set distance $d
+    }
+  }
+  if { $nearest == "" || [buffer_output $nearest] == "" } {
+    utl::error FLW 914 "CTS repair: no clock leaf buffer beside [$gate getName]"
+  }
+  set branch [[$nearest findITerm [buffer_input $nearest]] getNet]
+  $iterm connect $branch
+  $gate swapMaster $sram_gate_master
+  lappend hung "[$gate getName] on [$branch getName]"
+}
+utl::report "CTS repair: [llength $hung] SRAM gates on branch nets"
 
 # ----------------------------------------------------------------------------
 # Port budgets against the tree

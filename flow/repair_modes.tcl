@@ -9,10 +9,20 @@
 # they run from the north edge to chains across the die, the repair could
 # not mend them and took back all its other work. Hold is repaired in both
 # modes by the callers.
+#
+# A level may give the router's own options for every hold repair
+# (HOLD_REPAIR_ARGS).
+proc hold_repair_args { } {
+  if { [info exists ::env(HOLD_REPAIR_ARGS)] } {
+    return $::env(HOLD_REPAIR_ARGS)
+  }
+  return {}
+}
+
 proc function_setup_repair { } {
   set_case_analysis 0 [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_in*]
-  repair_timing_helper -setup
+  repair_timing_helper -setup {*}[hold_repair_args]
   unset_path_exceptions -setup -from [get_ports scan_in*]
   unset_case_analysis [get_ports scan_en]
 }

@@ -56,7 +56,7 @@ for { set round 1 } { $round <= $rounds } { incr round } {
   repair_design_helper
   function_setup_repair
   if { $round == 1 } {
-    repair_timing_helper -hold
+    repair_timing_helper -hold {*}[hold_repair_args]
   }
   detailed_placement
   global_route -end_incremental
