@@ -27,8 +27,12 @@ layout_work    = $(abspath $(BUILD))/$(1)
 layout_results = $(call layout_work,$(1))/results/asap7/$(1)/base
 
 # The top also takes laypnr's own settings before global placement and
-# before its repair on global routes.
+# before its repair on global routes. Its hold repairs keep the margin at
+# the ends that miss it and pad no others: by default laypnr pads ends that
+# meet hold narrowly, and on T38 that put 473 hold buffers on slice paths
+# that already held by 5 ps or more.
 layout_hooks_jdu_top = \
+  HOLD_REPAIR_ARGS=-hold_missed_only \
   PRE_GLOBAL_PLACE_TCL=$(abspath tools/repair_settings.tcl) \
   GRT_SETTINGS_TCL=$(abspath tools/grt_settings.tcl) \
   ROUTE_REPAIR_TCL=$(abspath tools/route_repair.tcl)
