@@ -46,6 +46,23 @@ output_ns = [0.0, 0.667]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
+# The slices' branch gates watched against their enables in the workload.
+# The locked bench reads outputs only, and a gate held open shows in power.
+[[extra_bench]]
+top      = "jdu_gating_tb"
+files    = [
+  "rtl/jdu_pkg.sv", "rtl/jdu_reset_sync.sv", "rtl/jdu_bit_sync.sv",
+  "rtl/jdu_chain_table.sv", "rtl/jdu_cpl_group.sv", "rtl/jdu_cpl_host.sv",
+  "rtl/jdu_cpl_path.sv", "rtl/jdu_cpl_pipe.sv", "rtl/jdu_ingress.sv",
+  "rtl/jdu_ingress_pool.sv", "rtl/jdu_lane_arbiter.sv",
+  "rtl/jdu_lane_fifo.sv", "rtl/jdu_lane_xbar.sv", "rtl/jdu_regs.sv",
+  "rtl/jdu_top_fifo.sv", "rtl/jdu_top_rr_arbiter.sv", "rtl/jdu_top_skid.sv",
+  "rtl/jdu_top_updown.sv", "rtl/jdu_top.sv", "tb/jdu_tb_pkg.sv",
+  "tb/jdu_lane_engine.sv", "tb/jdu_ref_model.sv", "tb/jdu_tb.sv",
+  "tests/gating_tb.sv"
+]
+plusargs = ["+test=workload"]
+
 # Activity of the top's workload, over its load window
 [power]
 workload = "test=workload"
