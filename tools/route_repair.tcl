@@ -10,21 +10,21 @@
 # routes late long nets again on faster layers first, and goes on while
 # limits or a narrow miss close, within one budget of routing time.
 #
-# Hold keeps the earlier repairs' margin (HOLD_SLACK_MARGIN, 5 ps), which
-# this stage does not see, at the ends that miss it alone. Setup keeps
-# 10 ps. The 30 ps kept before covered the flat read of the lane grants on
-# the flow's extraction (run T24: -0.3 ps flat against +19.5 ps at
-# sign-off). The flat checks now read sign-off's extraction, and on T25 the
-# flow's final setup slack, sign-off's and the flat read lay within 0.5 ps
-# of each other (+30.2, +30.7 and +30.3 ps), so 10 ps is left for the
-# extraction alone.
+# Hold keeps the earlier repairs' margin (HOLD_SLACK_MARGIN, 15 ps, which
+# this stage does not see), at the ends that miss it alone. Setup keeps
+# 10 ps. The 30 ps kept before covered the
+# flat read of the lane grants on the flow's extraction (run T24: -0.3 ps
+# flat against +19.5 ps at sign-off). The flat checks now read sign-off's
+# extraction, and on T25 the flow's final setup slack, sign-off's and the
+# flat read lay within 0.5 ps of each other (+30.2, +30.7 and +30.3 ps), so
+# 10 ps is left for the extraction alone.
 # Setup is repaired as sign-off reads function mode: the paths from
 # scan_en and the scan inputs are left out, since function mode holds
 # scan_en low and shift runs at 10 ns. Hold is repaired in both modes.
 set_false_path -setup -from [get_ports {scan_en scan_in*}]
 repair_routed_timing \
   -setup_margin 10 \
-  -hold_margin  5 \
+  -hold_margin  15 \
   -hold_args    [list -hold_missed_only] \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args   [list -droute_time_limit 3000 -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt] \

@@ -91,9 +91,12 @@ export SETUP_SLACK_MARGIN     = 10
 
 # Hold is repaired on the extracted wires that the final report reads, and
 # on T25 that report and sign-off read the top's hold within 0.3 ps (+16.2
-# and +15.9 ps). Hold uncertainty (8 ps) is already in the constraints, so
-# the repair keeps 5 ps for the extraction alone.
-export HOLD_SLACK_MARGIN      = 5
+# and +15.9 ps). Hold uncertainty (8 ps) is already in the constraints. The
+# flat check reads the slices' own trees, and on T41, repaired to 5 ps at
+# the ends that missed it alone, a slice head word to a lane FIFO entry held
+# by +5.0 ps through the slice's view and by -6.9 ps flat, so the repair
+# keeps 15 ps.
+export HOLD_SLACK_MARGIN      = 15
 
 # Hold is repaired only on extracted wires, once the slice clock pins are
 # balanced there (flow/route_eco.tcl). The tree's estimate at the clock tree
