@@ -69,6 +69,25 @@ proc buffer_output { inst } {
   return $output
 }
 
+# Driver of the leaf net nearest a point, or "" if there is none
+proc nearest_leaf { root x y gates } {
+  set nearest  ""
+  set distance 0
+  foreach leaf [clock_leaves $root $gates] {
+    set driver [$leaf getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set d [expr { abs($dx - $x) + abs($dy - $y) }]
+    if { $nearest == "" || $d < $distance } {
+      set nearest  [$driver getInst]
+      set distance $d
+    }
+  }
+  return $nearest
+}
+
 proc buffer_input { inst } {
   foreach mterm [[$inst getMaster] getMTerms] {
     if { [$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] == "INPUT" } {
@@ -90,20 +109,7 @@ dict for {key iterms} $pins_of {
   lassign [[lindex $iterms 0] getAvgXY] found x y
 
   # Leaf buffer nearest the pins
-  set nearest  ""
-  set distance 0
-  foreach leaf [clock_leaves [$block findNet $net_name]] {
-    set driver [$leaf getFirstOutput]
-    if { $driver == "NULL" } {
-      continue
-    }
-    lassign [$driver getAvgXY] found dx dy
-    set d [expr { abs($dx - $x) + abs($dy - $y) }]
-    if { $nearest == "" || $d < $distance } {
-      set nearest  [$driver getInst]
-      set distance $d
-    }
-  }
+  set nearest [nearest_leaf [$block findNet $net_name] $x $y 0]
   if { $nearest == "" } {
     utl::error FLW 911 "CTS repair: no clock leaf of $net_name for [$sram getName]"
   }
@@ -150,20 +156,7 @@ set hung {}
 foreach {iterm net_name} $::sram_gate_pins {
   set gate [$iterm getInst]
   lassign [$gate getLocation] x y
-  set nearest  ""
-  set distance 0
-  foreach leaf [clock_leaves [$block findNet $net_name] 1] {
-    set driver [$leaf getFirstOutput]
-    if { $driver == "NULL" } {
-      continue
-    }
-    lassign [$driver getAvgXY] found dx dy
-    set d [expr { abs($dx - $x) + abs($dy - $y) }]
-    if { $nearest == "" || $d < $distance } {
-      set nearest  [$driver getInst]
-      set distance $d
-    }
-  }
+  set nearest [nearest_leaf [$block findNet $net_name] $x $y 1]
   if { $nearest == "" || [buffer_output $nearest] == "" } {
     utl::error FLW 914 "CTS repair: no clock leaf buffer beside [$gate getName]"
   }
