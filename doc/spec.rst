@@ -575,7 +575,12 @@ scripts stay as they are, the change is a patch that is applied to a copy,
 and the ECO has a sign-off configuration of its own with the same limits and
 a ``[frozen]`` table. The outlines, now goals of the specification's limits,
 are listed below. Release 1.3 changed no RTL. Its synthesis gates the
-slice's storage rows, which shrank both outlines (section 9).
+slice's storage rows, which shrank both outlines (section 9). Release 1.4
+reopened the RTL for idle power, on the breakdown of run record 22: the
+row branch gate and the SRAM port gates of section 8. Each level's netlist
+is proved equal to the RTL of release 1.3 with gates read as enables
+(``make equiv-rtl-jdu_slice``, ``make equiv-rtl-jdu_top``), and the
+outlines are unchanged.
 
 ============ ===================== ================
 Level        Die                   Area

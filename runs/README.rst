@@ -74,6 +74,16 @@ S25s    slice     sign-off     +16.8    0      +13.5  n/a       0     3,460    `
 T37s    top       sign-off     +14.5    0      +10.8  n/a       0     6,100    ``22_release_1_3.rst``
 T38     top       final        +12.4    0      +12.9  n/a       0     6,066    ``22_release_1_3.rst``
 T38s    top       sign-off     +19.0    0      +12.4  n/a       0     6,092    ``22_release_1_3.rst``
+S26     slice     final        +25.5    0      +10.6  n/a       0     3,420    ``23_release_1_4.rst``
+T39     top       global route n/a      n/a    n/a    n/a       n/a   n/a      ``23_release_1_4.rst``
+S27     slice     final        +11.8    0      +10.7  n/a       0     3,506    ``23_release_1_4.rst``
+S28     slice     final        +10.1    0      +10.6  n/a       0     3,508    ``23_release_1_4.rst``
+S29     slice     final        +7.6     0      +10.2  n/a       0     3,442    ``23_release_1_4.rst``
+T40     top       final        +9.6     0      +8.8   n/a       0     6,182    ``23_release_1_4.rst``
+T41     top       final        +11.3    0      +5.0   n/a       0     6,006    ``23_release_1_4.rst``
+S29s    slice     sign-off     +12.8    0      +10.2  n/a       0     3,456    ``23_release_1_4.rst``
+T42     top       final        +12.0    0      +15.0  n/a       0     6,057    ``23_release_1_4.rst``
+T42s    top       sign-off     +18.0    0      +11.5  n/a       0     6,083    ``23_release_1_4.rst``
 ======= ========= ============ ======== ====== ====== ========= ===== ======== ==========================
 
 From the clock tree on, setup is read in function mode (``scan_en`` held

@@ -23,120 +23,129 @@ Release 1.3 (git tag `release-1.3`, run record 22) is the release that
 the sign-off command signed off last, on layouts S25 and T38 built from
 commit `62489be`. Both levels end SIGNOFF PASS in their whole runs with
 `--record` (S25s with 30 checks, T38s with 31) and in their release runs
-(`--release`, the slice with 31 checks, the top with 32), all made on
-layouts rebuilt from an empty build folder (run record 22, section 8). Release 1.3 takes area and power out of release
-1.2 at their causes (run records 20 to 22). Two bars are missed and
-stand in `signoff/pending`: the top's cells, a bar of release 1.3, and the
-idle power, a target of the requirements (at most 15% of full load),
-which fails the project's own check at 31.27% (open items). Every other
-own check passes. Release 1.2 (tag `release-1.2`, layouts S14 and T25) broke
-the kit's rule M4.W.3 at the slice's SRAM supply vias, which its sampled
-DRC windows missed.
+(`--release`, the slice with 31 checks, the top with 32). `make signoff`
+as one command from a clean clone of `6b17656` rebuilt both layouts and
+signed both levels off again (SIGNOFF PASS, 29 and 30 checks) in 154
+minutes at 4 threads, and then stopped at the project's idle power check
+(run record 23, section 6). Two bars of release 1.3 stand in
+`signoff/pending`: the top's cells and the idle power, a target of the
+requirements (at most 15% of full load), which failed at 31.27%.
 
 Release 1.3 keeps the RTL of release 1.2. Synthesis gates the slice's
 storage rows, which took the slice from 25,639 to 16,374 cells and its
 outline from 9,744 to 8,328 um2, and the top repairs hold only on extracted
 wires, which took its hold buffers from 5,601 to 2,513. The SRAM supply
-vias of both levels now meet the kit's rule M4.W.3, which every layout up
-to release 1.2 broke unseen (run record 22).
+vias of both levels meet the kit's rule M4.W.3, which every layout up to
+release 1.2 broke unseen (run record 22).
+
+Release 1.4 (run record 23) is not signed off. It reopens the RTL for idle
+power: the slices' storage-row gates stand behind a copy of the root gate
+(`u_row_gate`), and every SRAM port has a gate of its own. On layouts S29
+and T42 idle power falls from 31.27% to 16.67%, short of 15%, and the
+full load rises from 25.89 to 26.37 mW. The slice's whole run S29s ends
+SIGNOFF PASS with 30 checks and the top's whole run T42s ends SIGNOFF PASS with 31 checks.
+The top's release run passes with 32 checks; the slice's release run
+fails its mutants check, at 25 of 30 by the locked bench alone (open
+items).
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-figure and the run that made it. The figures of release 1.3 come from
-layouts S25 and T38, built from commit `62489be`;
-run records are in `runs/`, and `runs/signoff.csv` holds the figures of the
-whole sign-off runs of both levels (`--record`). The project's own checks
-were run by `make checks CHECKS_STAGE=final` on layouts S25 and T38, read
-with the extraction of runs S25s and T38s. The bars of release 1.3 (run
-records 21 and 22) follow the targets.
+figure and the run that made it, for release 1.3 (layouts S25 and T38,
+built from commit `62489be`) and for the layouts of release 1.4 (S29 and
+T42, built from commit `dfdf093`). Run records are in `runs/`, and
+`runs/signoff.csv` holds the figures of the latest whole sign-off runs of
+both levels (`--record`), now S29s and T42s. The project's own checks
+were run by `make checks CHECKS_STAGE=final`, read with the extraction of
+the whole runs of the same layouts.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.3 | Release 1.4 layouts | Run |
+|---|---|---|---|---|
+| Latency, ingress to stage-0 issue | at most 11 cycles | 10 | 10 | bench `latency` |
+| Slice rate | at least 1,000 ops per 1,000 cycles | 1,000 | 1,000 | bench `rate` |
+| Peak issue rate | at least 2,000 words per 1,000 cycles | 2,000 | 2,000 | bench `peak` |
+| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | slice 100% and 99.4%, top 100% and 99.75% | whole runs |
+| Mutants | 26 of 30 | slice 26, top 27 | slice 26 (25 by the locked bench alone), top 27 | whole runs |
+| Setup and hold, slice, all corners and modes | slack at least 0 | +16.8 ps, +13.5 ps | +12.8 ps, +10.2 ps | S25s, S29s |
+| Setup and hold, top, all corners and modes | slack at least 0 | +19.0 ps, +12.4 ps | +18.0 ps, +11.5 ps | T38s, T42s |
+| Setup and hold, flat through both levels | slack at least 0 | +16.8 ps, +12.4 ps, gate enables +52.0 ps | +18.6 ps (slow), +7.8 ps (fast), gate enables +9.7 ps (slow) | `make checks` |
+| Skew, insertion delay, flat, slow corner | 100 ps, 595 ps | 74.9 ps, 458.3 ps | 86.2 ps, 494.8 ps | `make checks` |
+| Port-register spread, flat, slow corner | 55.6 ps (5% of the period) | 38.3 ps | 47.4 ps | `make checks` |
+| Static IR drop, slice share | 0.5% | 0.371% VDD, 0.342% VSS | 0.214% VDD, 0.198% VSS | S25s, S29s |
+| Static IR drop, top share | 1.5% | 1.23% VDD, 1.49% VSS | 0.716% VDD, 0.821% VSS (5.0 and 5.7 mV) | T38s, T42s |
+| Idle standard-cell power | at most 15% of full load | 31.27% (8.09 against 25.89 mW), FAIL | 16.67% (4.40 against 26.37 mW), FAIL | `make checks` |
+| Sign-off power, typical corner, load window | | slice 28.7 mW, top 173.8 mW | slice 16.7 mW, top 100.6 mW | whole runs |
+| Slice outline | at most 9,750 um2 | 91.3 um by 91.3 um, 8,328 um2 | unchanged | whole runs |
+| Top outline | at most 71,100 um2 | 457.2 um by 138.5 um, 63,329 um2 | unchanged | whole runs |
+| Clock latency at the ports, sign-off, slow corner | | slice 169.8 ps, top 439.6 ps | slice 248.2 ps, top 459.1 ps | whole runs |
+| Slice utilization | 52% at the floorplan, within 1 point | 52.01% | 51.91% | `make checks` |
+| Slice size | about 24,000 cells | 13,782 synthesized, 16,374 in the layout | 13,791 synthesized, 16,307 in the layout | whole runs |
+| Top's own size | planned 28,000 synthesized | 27,985 synthesized, 40,444 in the layout | 28,089 synthesized, 39,870 in the layout | whole runs |
+| SLVT share | at most 25% per level | 3.13% slice, 5.41% top | 2.24% slice, 4.16% top | `make checks` |
+| Withdrawn 128x64 macro | none | none | none | `make synth`, fault `withdrawn_sram` |
+
+The slice's size stays with `QUEUE_DEPTH` at its largest value, 8. The
+bars of release 1.4 against release 1.3 (S25 and T38) are below. Cells are
+counted with fill, decap, taps and macros aside (`scripts/cell_growth.py`).
+
+| Bar of release 1.4 | Release 1.3 | Release 1.4 layouts | Met |
 |---|---|---|---|
-| Latency, ingress to stage-0 issue | at most 11 cycles | 10 | bench `latency`, runs S25s, T38s |
-| Slice rate | at least 1,000 ops per 1,000 cycles | 1,000 | bench `rate`, runs S25s, T38s |
-| Peak issue rate | at least 2,000 words per 1,000 cycles | 2,000 | bench `peak`, runs S25s, T38s |
-| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | runs S25s, T38s |
-| Mutants | 26 of 30 | slice 26, top 27 | runs S25s, T38s |
-| Setup and hold, slice, all corners and modes | slack at least 0 | +16.8 ps, +13.5 ps | sign-off, run S25s |
-| Setup and hold, top, all corners and modes | slack at least 0 | +19.0 ps, +12.4 ps | sign-off, run T38s |
-| Setup and hold, flat through both levels | slack at least 0 | setup +16.8 ps (slow), hold +12.4 ps (fast), clock-gate enables +52.0 ps (slow) | `make checks`, run T38 |
-| Skew, insertion delay, flat | 100 ps, 595 ps | 74.9 ps, 458.3 ps (slow) | `make checks`, run T38 |
-| Port-register spread, flat | 55.6 ps (5% of the period) | 38.3 ps slow, 35.1 typical, 34.0 fast | `make checks`, run T38 |
-| Static IR drop, slice share | 0.5% | 0.371% VDD, 0.342% VSS (2.59 and 2.40 mV) | sign-off, run S25s |
-| Static IR drop, top share | 1.5% | 1.23% VDD, 1.49% VSS (8.6 and 10.4 mV) | sign-off, run T38s |
-| Idle standard-cell power | at most 15% of full load | 31.27% (8.09 mW against 25.89 mW), FAIL | `make checks`, run T38 |
-| Slice outline | at most 9,750 um2 | 91.3 um by 91.3 um, 8,328 um2 | run S25s |
-| Top outline | at most 71,100 um2 | 457.2 um by 138.5 um, 63,329 um2 | run T38s |
-| Clock latency at the ports, sign-off | | slice 169.8 ps, top 439.6 ps (slow) | runs S25s, T38s |
-| Slice utilization | 52% at the floorplan, within 1 point | 52.01% (55.76% routed) | `make checks`, run S25 |
-| Slice size | about 24,000 cells | 13,782 synthesized, 16,374 in the layout, with `QUEUE_DEPTH` at its largest value, 8 | run S25s |
-| Top's own size | planned 28,000 synthesized (specification, section 10) | 27,985 synthesized, 40,444 in the layout | `make synth`, run T38s |
-| SLVT share | at most 25% per level | 3.13% slice, 5.41% top | `make checks` |
-| Withdrawn 128x64 macro | none | none | netlist check in `make synth`, fault `withdrawn_sram` |
-
-The bars of release 1.3 against release 1.2 (layouts S14 and T25) are
-below. Cells are counted with fill, decap, taps and macros aside
-(`scripts/cell_growth.py`).
-
-| Bar | Release 1.2 | Release 1.3 | Met |
-|---|---|---|---|
-| Top cells in the layout, at most 38,000 | 43,488 | 40,444 | no, see the open items |
-| Top hold buffers, at most half of T25's (2,800) | 5,601 | 2,513 | yes |
-| Flat standard-cell power at full load, at most 45.5 mW | 50.64 mW | 25.89 mW | yes |
-| Idle power, at most 15% of full load | 8.68% | 31.27% | no, see the open items |
-| Slice cells, no more than S14 | 25,639 | 16,374 | yes |
-| Slice sign-off power, at most 34.6 mW | 34.6 mW | 28.7 mW | yes |
+| Idle power at most 15% of full load | 31.27% | 16.67% | no |
+| Full load no higher than 25.89 mW | 25.89 mW | 26.37 mW | no |
+| Flat insertion at most 595 ps, skew at most 100 ps, port spread at most 55.6 ps | 458.3, 74.9, 38.3 ps | 494.8, 86.2, 47.4 ps | yes |
+| Flat setup, hold and gate-enable slack at least 0 at both corners | met | setup +18.6, hold +7.8, enables +9.7 ps (worst of both corners) | yes |
+| SIGNOFF PASS in whole and release runs | both levels | whole runs S29s and T42s pass; the slice's release run fails (mutants), the top's passes with 32 checks | no |
+| Sign-off power no higher than 28.7 mW (slice) and 173.8 mW (top) | 28.7, 173.8 mW | 16.7, 100.6 mW | yes |
+| Top's drop on VSS at most 1.4% | 1.49% | 0.821% | yes |
+| Cells at most 2% over 16,374 and 40,444 | 16,374, 40,444 | 16,307, 39,870 | yes |
+| Top hold buffers at most 2,800 | 2,513 | 2,105 | yes |
+| Latency 10 cycles, slice rate 1,000, peak 2,000 | met | met | yes |
+| `make signoff` as one command from a clean clone | not run | not run | no |
 
 ## Open items
 
 `signoff/pending` holds two rows of the project's own, and the following
 were not done, not checked or found open.
 
-- Idle power fails the project's own check on layouts S25 and T38:
-  8.09 mW against 25.89 mW at full load, 31.27% (at most 15%, pending
-  row `check_idle_power`). The gated
-  storage rows halved the full-load power, so the bar fell to about
-  3.8 mW, and idle rose from 4.40 mW, because the layout hangs the 616 row
-  gates of the four slices on `core_clk` ahead of the slices' root gates,
-  so their clock pins and the tree that feeds them toggle while a slice is
-  idle (4.45 of 7.87 mW on T34, run record 22). Three forms of the row
-  gates were tried: on `core_clk` (30.86% on T34), behind the root gate (a
-  probe read 16.0%, but the top's tree missed the insertion limit), and
-  behind a copy of the root gate (run record 22), whose routed netlists
-  failed the workload in simulation with unknown values on the lanes'
-  issue words, so that no figure could be read; its cause was not found.
-  On T37 the top's tree, the SRAM buffers of both levels and the top's
-  registers and gates draw 3.44 mW at idle by themselves, against a bar
-  of 3.89 mW (`make power-classes CHECKS_STAGE=final POWER_WINDOW=idle`).
-- The top holds 40,444 cells in layout T38 against release 1.3's bar of
-  38,000 (pending row `top_layout_cells`); the best of the attempts was
-  39,169 (T33, run record 21). About 2,800 of them are repeaters on the
-  slices' 2,048 head-word nets along the spine, which only a change of the
-  crossbar would remove.
-- The top's hold buffers rose from 1,647 (T34) to 2,513 (T38), within the
-  bar of 2,800. Of T38's, 473 stand on paths from the slices to gated
-  registers of the top that end with a median hold slack of 60.2 ps at the
-  fast corner, far above the margin of 5 ps, and 1,481 on the lane
-  completion words (median 35.2 ps, `make hold-chains`). Why these paths
-  were repaired that far was not found.
-- The SRAM supply vias of both levels were mended in this release (run
-  record 22): the kit's rule M4.W.3 failed at them on every layout from
-  release 1.0 to T37, and release 1.2's layouts carry the fault. The
-  sign-off command judges a random share of the DRC windows (129 of the
-  top's 644), and none of its windows covered the top's chain table, so the
-  fix was also checked by the deck on whole windows over both macro
-  columns of the slice and of the top.
-- The top's static drop on VSS is 1.49% against 1.5% (run T38s), at the
-  chain table's SRAM clock buffers; it was 1.46% on T37, before those
-  macros' vias took one row of cuts.
-- `make signoff` was not run as one command from a clean clone for
-  release 1.3; its targets were run one at a time from an empty build
-  folder, which rebuilt both layouts and every committed view byte for
-  byte (run record 22, section 8). On the rebuilt layouts `make views-sdc-signoff`
-  held both levels' written SDCs to S25s and T38s within 0.001 ps, but
-  `make checks` was not made again; its figures above come from the same
-  layouts before the rebuild.
+- Idle power misses 15% of full load on the layouts of release 1.4:
+  4.40 mW against 26.37 mW at full load, 16.67% (31.27% on release 1.3) (pending row `check_idle_power`). The slices' trees and
+  gates now draw about 1.0 mW at idle (4.68 mW on T37); the top's tree,
+  283 buffers up to its 302 leaf gates, draws 2.63 mW and is the rest of
+  the gap (run record 23, section 6). Branch gates over the top's units,
+  the remaining candidate, were dropped at review because their enables
+  would take port and cross-die terms and the top's registers would stand
+  at three depths (design review, findings D3 and D4).
+- Full load rose from 25.89 to 26.37 mW, against the bar of no rise. The
+  slices' trees draw 5.81 mW at load: the tree builder balances every
+  register to the storage rows behind two gates, so the slice's tree is
+  shorter but later and built of larger buffers (run record 23, section 3).
+- The slice's release run fails its mutants check: the locked bench
+  catches 25 of 30 (bar 26). The new gate instances moved mutant 4 of the
+  draw to the root gate's test enable, inverted, which holds the root gate
+  open and changes no output that the locked bench reads. The project's
+  gating bench (`tests/gating_tb.sv`) catches it, but an extra bench counts
+  in whole runs only. Sign-off's proof could not settle it, with four
+  times its patience too.
+- `make signoff` was not run as one command from a clean clone for release
+  1.4. For release 1.3 it was (154 minutes at 4 threads), and it stopped at
+  the idle power check after both levels had passed sign-off.
+- The top's cells, 39,870 on T42, still exceed release 1.3's bar of 38,000
+  (pending row `top_layout_cells`); they meet release 1.4's bar of 2% over
+  T38.
+- The top's drop on VSS fell from 1.49% (T38s) to 0.821% (T42s), at the
+  slices' supply pins now, because the chain table's SRAM clock buffers,
+  where it peaked, gave way to the SRAM gates. The grid itself was not
+  changed.
+- The slice's port registers spread 54.1 ps around their mean at the slow
+  corner in S29s (limit 55.6 ps), against less than 30 ps before: the
+  registers behind the row branch and beside the root gate come out of
+  the tree at different depths.
+- The lane completion words miss hold before repair (median -16.8 ps on
+  T38) because of their input budget of 0 ps against the mean arrival
+  (run record 20), and carry most of the top's hold buffers.
+- The SRAM supply vias (run record 22) are checked by sign-off's sampled
+  windows and by the deck on whole windows over both macro columns of each
+  level, not by the deck on the whole GDS.
 - The scan and reset faults of the project's guards run on netlists that
   are written from the routed DEF without sign-off's extraction, because
   the run's own report does not exist until it ends.
