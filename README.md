@@ -43,7 +43,7 @@ power: the slices' storage-row gates stand behind a copy of the root gate
 (`u_row_gate`), and every SRAM port has a gate of its own. On layouts S29
 and T42 idle power falls from 31.27% to 16.67%, short of 15%, and the
 full load rises from 25.89 to 26.37 mW. The slice's whole run S29s ends
-SIGNOFF PASS with 30 checks and the top's whole run T42s ends SIGNOFF PASS with 31 checks.
+SIGNOFF PASS with 30 checks, and the top's whole run T42s with 31.
 The top's release run passes with 32 checks; the slice's release run
 fails its mutants check, at 25 of 30 by the locked bench alone (open
 items).
