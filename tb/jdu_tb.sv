@@ -1829,6 +1829,236 @@ module jdu_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // A lane taken out of service
+  // --------------------------------------------------------------------------
+  // Interface, section 6: clear the lane's enable bit, wait until its
+  // LANE_BUSY bit reads 0, then stop the engine. Job J1 of a fresh flow F is
+  // bound to lane L while L is enabled, and the lane holds its completion.
+  // L is then disabled, and from one reference edge the lane returns J1's
+  // completion (edge c), job J2 of F enters (edge c+d), and LANE_BUSY is
+  // read with its snapshot at edge c+r. Once bit L has read 0, no word may
+  // be issued on L: J2 must then go to an enabled lane.
+  localparam int SERVICE_D_FIRST = -3;
+  localparam int SERVICE_D_LAST  = 9;
+  localparam int SERVICE_R_FIRST = 2;
+  localparam int SERVICE_R_LAST  = 14;
+  localparam int SERVICE_READ_AT = 8;
+
+  int service_trials;
+  int service_on_lane;
+  int service_faults;
+
+  // One trial. ea and ed carry the measured offsets of the bench from one
+  // trial to the next: r = ea - release and d = ingress - release + ed, in
+  // core edges from the reference edge.
+  task automatic service_trial(input int d_target, input int r_target, inout int ea,
+                               inout int ed, inout int last_lane, output int d_seen,
+                               output int r_seen);
+    logic [14:0]  op1;
+    logic [14:0]  op2;
+    logic [31:0]  flow;
+    logic [31:0]  data;
+    longint       state_edge;
+    int           release_at;
+    int           ingress_at;
+    int           jn1;
+    int           jn2;
+    int           lane;
+
+    d_seen = SERVICE_D_LAST + 1;
+    r_seen = SERVICE_R_LAST + 1;
+    flow   = flow_of(service_trials % SLICES, 90 + service_trials / SLICES % 30,
+                     50 + service_trials);
+    service_trials++;
+
+    // J1 on an enabled lane, its completion held
+    lane_hold <= 16'hFFFF;
+    op1 = push_job(flow, 1, 1'b0);
+    wait_issued(op1, 200);
+    jn1 = job_of(op1);
+    if (jn1 < 0 || !u_model.jobs[jn1].issued)
+      return;
+    lane = u_model.jobs[jn1].lane;
+    wait_cycles(4);
+
+    // L out of service, the lane of the last trial back in it
+    set_lanes(16'hFFFF & ~(16'h1 << lane));
+
+    release_at = ea - r_target;
+    if (release_at < 0)
+      release_at = 0;
+    ingress_at = d_target + release_at - ed;
+    if (ingress_at < 0)
+      ingress_at = 0;
+
+    @(posedge core_clk);
+    fork
+      begin
+        repeat (SERVICE_READ_AT) @(posedge core_clk);
+        read_core_edge(REG_LANE_BUSY, data, state_edge);
+      end
+      begin
+        repeat (release_at) @(posedge core_clk);
+        lane_hold <= '0;
+      end
+      begin
+        repeat (ingress_at) @(posedge core_clk);
+        op2 = push_job(flow, 1, 1'b0);
+      end
+    join
+    wait_idle(600);
+
+    jn2 = job_of(op2);
+    if (jn2 < 0 || !u_model.jobs[jn2].final_seen || !u_model.jobs[jn1].final_seen) begin
+      fail($sformatf("lane service: J1 (op %h) or J2 (op %h) of flow %h did not complete",
+                     op1, op2, flow));
+      return;
+    end
+    d_seen = int'(u_model.jobs[jn2].t_in - u_model.jobs[jn1].t_final);
+    r_seen = int'(state_edge - u_model.jobs[jn1].t_final);
+    ea     = r_seen + release_at;
+    ed     = d_seen - ingress_at + release_at;
+    last_lane = lane;
+
+    if (u_model.jobs[jn2].lane == lane)
+      service_on_lane++;
+    if (data[lane] === 1'b0 && u_model.jobs[jn2].lane == lane &&
+        u_model.jobs[jn2].t_issue > state_edge) begin
+      service_faults++;
+      fail($sformatf("lane service: LANE_BUSY bit %0d read 0 after edge %0d (r = %0d), and J2, entered with d = %0d, was issued on the disabled lane at edge %0d",
+                     lane, state_edge, r_seen, d_seen, u_model.jobs[jn2].t_issue));
+    end
+  endtask
+
+  task automatic service_sweep();
+    localparam int D_COUNT = SERVICE_D_LAST - SERVICE_D_FIRST + 1;
+    localparam int R_COUNT = SERVICE_R_LAST - SERVICE_R_FIRST + 1;
+    bit  covered[D_COUNT][R_COUNT];
+    int  ea;
+    int  ed;
+    int  last_lane;
+    int  d_seen;
+    int  r_seen;
+    int  tries;
+    int  missing;
+
+    // first estimates; each trial measures them again
+    ea        = 20;
+    ed        = 0;
+    last_lane = -1;
+    foreach (covered[i, j])
+      covered[i][j] = 1'b0;
+
+    for (int d = SERVICE_D_FIRST; d <= SERVICE_D_LAST; d++) begin
+      for (int r = SERVICE_R_FIRST; r <= SERVICE_R_LAST; r++) begin
+        tries = 0;
+        while (!covered[d - SERVICE_D_FIRST][r - SERVICE_R_FIRST] && tries < 4) begin
+          service_trial(d, r, ea, ed, last_lane, d_seen, r_seen);
+          if (d_seen >= SERVICE_D_FIRST && d_seen <= SERVICE_D_LAST &&
+              r_seen >= SERVICE_R_FIRST && r_seen <= SERVICE_R_LAST)
+            covered[d_seen - SERVICE_D_FIRST][r_seen - SERVICE_R_FIRST] = 1'b1;
+          tries++;
+        end
+      end
+    end
+    set_lanes(16'hFFFF);
+
+    missing = 0;
+    foreach (covered[i, j])
+      if (!covered[i][j])
+        missing++;
+    $display("lane service: %0d trials, %0d of %0d pairs (d, r) met, J2 on the disabled lane in %0d, issued there after a read of 0 in %0d",
+             service_trials, D_COUNT * R_COUNT - missing, D_COUNT * R_COUNT, service_on_lane,
+             service_faults);
+    if (missing != 0)
+      fail($sformatf("lane service: the sweep missed %0d pairs of ingress and read edges",
+                     missing));
+  endtask
+
+  // A stray completion on lane L while the lane holds job J's completion:
+  // on a free handle, with J's tag and stage 3, or with J's tag and the
+  // other way. It is dropped or rejected and changes no state, so bit L
+  // stays set until J's own completion.
+  typedef enum int {STRAY_FREE, STRAY_STAGE, STRAY_WAY} stray_kind_t;
+
+  task automatic stray_keeps_busy(input stray_kind_t kind, input int slice, inout int drops);
+    logic [14:0]  op;
+    logic [31:0]  word;
+    logic [31:0]  data;
+    logic [31:0]  outcome;
+    int           jn;
+    int           lane;
+
+    lane_hold <= 16'hFFFF;
+    op = push_job(flow_of(slice, 110 + int'(kind), 60 + slice), 1, 1'b0);
+    wait_issued(op, 200);
+    jn = job_of(op);
+    if (jn < 0 || !u_model.jobs[jn].issued)
+      return;
+    lane = u_model.jobs[jn].lane;
+    wait_cycles(10);
+    reg_check(REG_LANE_BUSY, 32'h1 << lane, 32'h0000_FFFF);
+
+    case (kind)
+      STRAY_FREE: begin
+        word    = make_cpl(u_model.jobs[jn].handle ^ 9'h001, 0, u_model.jobs[jn].way,
+                           u_model.jobs[jn].seq, 8'h00, 8'h00);
+        outcome = 32'h1 << ERROR_FREE_HANDLE;
+      end
+      STRAY_STAGE: begin
+        word    = tag_of(op, 3, 1'b0);
+        outcome = 32'h1 << ERROR_BAD_STAGE;
+      end
+      default: begin
+        word    = tag_of(op, 0, 1'b1);
+        outcome = 32'h1 << (ERROR_REJECT + slice);
+      end
+    endcase
+    inject(lane, word);
+    wait_cycles(30);
+    reg_read(REG_LANE_BUSY, data);
+    if (data[15:0] !== 16'h1 << lane)
+      fail($sformatf("%s: LANE_BUSY reads %h after a stray completion on lane %0d, whose job is in flight",
+                     kind.name(), data, lane));
+    if (kind == STRAY_WAY) begin
+      reg_check(REG_ERROR, outcome, 32'h0000_00F3);
+      reg_write(REG_ERROR, outcome);
+      reg_check(REG_DROPS, drops, 32'hFFFF_FFFF);
+    end else
+      check_stray_drop(drops, outcome);
+    reg_read(REG_LANE_BUSY, data);
+    if (data[15:0] !== 16'h1 << lane)
+      fail($sformatf("%s: LANE_BUSY reads %h later, while the job on lane %0d is in flight",
+                     kind.name(), data, lane));
+
+    lane_hold <= '0;
+    wait_idle(600);
+    if (!u_model.jobs[jn].final_seen)
+      fail($sformatf("%s: the job on lane %0d did not complete", kind.name(), lane));
+    reg_check(REG_LANE_BUSY, 32'h0, 32'h0000_FFFF);
+  endtask
+
+  task automatic run_lane_service();
+    logic [31:0] data;
+    int          drops;
+
+    steady_settings(1);
+    service_trials  = 0;
+    service_on_lane = 0;
+    service_faults  = 0;
+    service_sweep();
+
+    reg_read(REG_DROPS, data);
+    drops = int'(data);
+    for (int s = 0; s < SLICES; s++) begin
+      stray_keeps_busy(STRAY_FREE, s, drops);
+      stray_keeps_busy(STRAY_STAGE, s, drops);
+      stray_keeps_busy(STRAY_WAY, s, drops);
+    end
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
   task automatic run_apb();
@@ -1967,6 +2197,9 @@ module jdu_tb;
     // LANE_BUSY edges at the transfers of a job and of its final completion
     check_busy_edges();
 
+    // LANE_BUSY while a lane is taken out of service, and after strays
+    run_lane_service();
+
     fill_handles(8);
     check_counters();
   endtask
@@ -2006,6 +2239,7 @@ module jdu_tb;
     case (test)
       "rate", "peak", "random", "stopped_lane", "workload": watchdog_cycles = 40000;
       "errors":                                             watchdog_cycles = 40000;
+      "apb":                                                watchdog_cycles = 80000;
       default:                                              watchdog_cycles = 25000;
     endcase
     fork
