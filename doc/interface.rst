@@ -325,10 +325,8 @@ Offset  Name           Access Domain  Reset          Fields
 0x020   DROPS          RO     core    0              completions dropped,
                                                      wrapping
 0x024   LANE_BUSY      RO     core    0              bit L: lane L has a job
-                                                     queued or holding a slot,
-                                                     or a word issued whose
-                                                     completion the
-                                                     dispatcher has not taken
+                                                     bound to it whose retire
+                                                     the slice has not applied
 0x028   LANE_APPLIED   RO     core    0x0000_FFFF    lane enables as applied
 ======= ============== ====== ======= ============== ==========================
 
@@ -354,7 +352,10 @@ bit then rises two edges before stage 0 of the job is offered on the lane.
 Bit L  Edges  Port transfer
 ====== ====== ============================================================
 rises  7      ingress transfer of a job bound to lane L
-falls  2      completion transfer on lane L for the job's last stage
-falls  10     completion transfer on lane L with a non-zero status before
-              the job's last stage (early retire, section 3.4)
+falls  10     completion transfer on lane L that retires the job: its last
+              stage, or a non-zero status before it (section 3.4)
 ====== ====== ============================================================
+
+A completion that is dropped or rejected (section 3.4) leaves the bit as it
+is. A retire that waits at the top behind a full waiting room (section 3.5)
+keeps the bit set until the slice has applied it.

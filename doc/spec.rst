@@ -151,7 +151,7 @@ retire_result   out  42    ``retire_result_t``: accept, handle, host word
 lane_enqueue    out  16    one word was queued for lane L
 lane_grant      in   16    the top grants lane L to this slice
 lane_head       out  512   the granted word for lane L, else zero
-lane_held       out  16    the slice holds a slot on lane L
+lane_held       out  16    a job of the slice is bound to lane L
 clear_done      out  1     the flow-state table is cleared
 reject          out  1     a completion was rejected
 =============== ==== ===== ====================================================
@@ -220,7 +220,10 @@ Each slice keeps, for each lane, the count of jobs that hold a slot (at most
 it. The job keeps the slot while a further stage is pending, and gives it back
 when its last stage leaves the queue or when it retires early on an error
 status. A NEXT operation therefore always finds space, and a lane that stops
-cannot block the completions that free it. Each lane queue holds
+cannot block the completions that free it. A second count for each lane
+holds the jobs bound to it: a JOB raises it in S2, and an accepted RETIRE
+lowers it in S2. ``lane_held`` is high while it is not zero. A completion that the top drops
+or the slice rejects changes neither count. Each lane queue holds
 ``QUEUE_DEPTH`` issue words. Its head is loaded into the lane's head output
 register in the cycle after a grant, and the head output is zero in every
 other cycle.
@@ -326,7 +329,8 @@ places the word on its head output for one cycle. The top ORs the four
 slices' head words of each lane along the spine into that lane's FIFO (4
 entries, the last of them the output register). Every slice has the same
 grant-to-word delay, so words arrive in grant order and no path-marker FIFO is
-needed.
+needed. A lane is busy (``LANE_BUSY``) while a slice holds it, a word is
+queued for it, or a grant's word has not left its FIFO.
 
 6.5 Registers and crossing
 --------------------------

@@ -14,7 +14,6 @@ module jdu_cpl_path
   input  logic [LANES-1:0]                lane_cpl_valid,
   output logic [LANES-1:0]                lane_cpl_ready,
   input  logic [LANES-1:0][31:0]          lane_cpl_word,
-  output logic [LANES-1:0]                lane_completed,
 
   // handle state from the ingress
   input  logic [SLICES-1:0][127:0]        free_map,
@@ -79,14 +78,6 @@ module jdu_cpl_path
       .out_data  (head_word[lane]),
       .out_pop   (head_pop[lane])
     );
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lane_completed <= '0;
-    end else begin
-      lane_completed <= lane_cpl_valid & lane_cpl_ready;
-    end
   end
 
   // --------------------------------------------------------------------------

@@ -42,6 +42,12 @@ module jdu_flow_pipe
 
   localparam logic [SLOT_BITS-1:0] FULL_SLOTS = SLOT_BITS'(QUEUE_DEPTH);
 
+  // A slice holds at most its own handles' jobs, all of which may be bound
+  // to one lane
+  localparam int BOUND_BITS = $clog2((1 << HANDLE_BITS) / SLICES + 1);
+
+  localparam logic [BOUND_BITS-1:0] BOUND_LIMIT = BOUND_BITS'((1 << HANDLE_BITS) / SLICES);
+
   // Flow entry without its zero field
   typedef struct packed {
     logic                   valid;
@@ -572,15 +578,18 @@ module jdu_flow_pipe
   end
 
   // ---------------------------------------------------------------------------
-  // Slot counts
+  // Slot and bound-job counts
   // ---------------------------------------------------------------------------
   // A JOB takes its slot in S2, so the next operation sees it. Slots come
-  // back from an early retire in S2 and from a popped last stage.
-  logic [LANES-1:0] slot_busy;
+  // back from an early retire in S2 and from a popped last stage. A lane is
+  // held from a job's binding in S2 until the slice applies the job's retire
+  // in S2, so that a flow is bound again only to a lane that is shown idle.
+  // A completion that is dropped or rejected changes neither count.
+  logic [LANES-1:0] bound_busy;
   logic             held_change;
   logic             held_clk;
 
-  assign held_change = !rst_n | (slot_busy != lane_held);
+  assign held_change = !rst_n | (bound_busy != lane_held);
 
   jdu_clock_gate u_held_gate (
     .clk         (core_clk),
@@ -590,11 +599,14 @@ module jdu_flow_pipe
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_slots
-    logic take;
-    logic give;
+    logic                  take;
+    logic                  give;
+    logic                  done;
+    logic [BOUND_BITS-1:0] bound_count;
 
     assign take = job_commit && job_lane == lane;
     assign give = retire_accept && s2_op.release_slot && s2_op.lane == lane;
+    assign done = retire_accept && s2_op.lane == lane;
 
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
@@ -605,13 +617,21 @@ module jdu_flow_pipe
       end
     end
 
-    assign slot_busy[lane] = slot_count[lane] != '0;
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        bound_count <= '0;
+      end else begin
+        bound_count <= bound_count + BOUND_BITS'(take) - BOUND_BITS'(done);
+      end
+    end
+
+    assign bound_busy[lane] = bound_count != '0;
 
     always_ff @(posedge held_clk) begin
       if (!rst_n) begin
         lane_held[lane] <= 1'b0;
       end else begin
-        lane_held[lane] <= slot_busy[lane];
+        lane_held[lane] <= bound_busy[lane];
       end
     end
 
@@ -632,11 +652,20 @@ module jdu_flow_pipe
       end
     end
 
-    // Stated as a step, so that a random start before the reset has acted
+    // Stated as steps, so that a random start before the reset has acted
     // is not taken for an overflow.
     a_slot_bound: assert property (
       @(posedge core_clk) disable iff (!checks_armed || rst_n !== 1'b1)
       slot_count[lane] <= FULL_SLOTS |=> slot_count[lane] <= FULL_SLOTS);
+
+    a_bound_limit: assert property (
+      @(posedge core_clk) disable iff (!checks_armed || rst_n !== 1'b1)
+      bound_count <= BOUND_LIMIT |=> bound_count <= BOUND_LIMIT);
+
+    // A retire applied on the lane always finds its job counted there
+    a_bound_retire: assert property (
+      @(posedge core_clk) disable iff (!checks_armed || rst_n !== 1'b1)
+      done |-> bound_count != '0);
     `endif
   end
 

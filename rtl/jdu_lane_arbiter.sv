@@ -17,7 +17,6 @@ module jdu_lane_arbiter
 
   // lane port
   input  logic               issued,
-  input  logic               completed,
 
   output logic               busy
 );
@@ -37,19 +36,17 @@ module jdu_lane_arbiter
   logic [RESERVED_BITS-1:0]            reserved;
   logic                                room;
   logic                                queued_any;
-  logic                                issued_seen;
-  logic [COUNT_BITS-1:0]               outstanding;
   logic                                count_clk;
 
   // --------------------------------------------------------------------------
   // Counter clock
   // --------------------------------------------------------------------------
   // A grant needs a queued or arriving word, so the mirrors, the reserved
-  // count and the round-robin pointer move only while one is seen. The
-  // outstanding count moves on an issue seen or a completion.
+  // count and the round-robin pointer move only while one is seen or a
+  // word leaves.
   jdu_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      ((enqueue != '0) | queued_any | issued | issued_seen | completed | !rst_n),
+    .enable      ((enqueue != '0) | queued_any | issued | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
@@ -110,26 +107,9 @@ module jdu_lane_arbiter
   // --------------------------------------------------------------------------
   // Busy
   // --------------------------------------------------------------------------
-  // Stages out on the lane are counted from the issue to the completion. A
-  // stray completion must not wrap the count, so it stops at zero.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      issued_seen <= 1'b0;
-    end else begin
-      issued_seen <= issued;
-    end
-  end
-
-  always_ff @(posedge count_clk) begin
-    if (!rst_n) begin
-      outstanding <= '0;
-    end else if (issued_seen && !completed) begin
-      outstanding <= outstanding + 1'b1;
-    end else if (!issued_seen && completed && outstanding != '0) begin
-      outstanding <= outstanding - 1'b1;
-    end
-  end
-
+  // A slice holds the lane from a job's binding until it has applied the
+  // job's retire, which covers every word of the job in the queues, in this
+  // FIFO and out on the lane.
   always_comb begin
     queued_any = 1'b0;
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -141,7 +121,7 @@ module jdu_lane_arbiter
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= (held != '0) | queued_any | (reserved != '0) | (outstanding != '0) | issued_seen;
+      busy <= (held != '0) | queued_any | (reserved != '0);
     end
   end
 

@@ -20,9 +20,6 @@ module jdu_lane_xbar
   input  logic [LANES-1:0]               lane_issue_ready,
   output logic [LANES-1:0][31:0]         lane_issue_word,
 
-  // completion transfers, one cycle late
-  input  logic [LANES-1:0]               lane_completed,
-
   output logic [LANES-1:0]               lane_busy
 );
 
@@ -59,7 +56,6 @@ module jdu_lane_xbar
       .grant        (grant),
       .word_arrives (arrives[lane]),
       .issued       (issued),
-      .completed    (lane_completed[lane]),
       .busy         (lane_busy[lane])
     );
 

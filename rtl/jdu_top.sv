@@ -234,8 +234,6 @@ module jdu_top
   // --------------------------------------------------------------------------
   // Completion path
   // --------------------------------------------------------------------------
-  logic [LANES-1:0]  lane_completed;
-
   jdu_cpl_path u_cpl_path (
     .clk            (core_clk),
     .rst_n          (rst_n),
@@ -244,7 +242,6 @@ module jdu_top
     .lane_cpl_valid (lane_cpl_valid),
     .lane_cpl_ready (lane_cpl_ready_q),
     .lane_cpl_word  (lane_cpl_word),
-    .lane_completed (lane_completed),
     .free_map       (free_map),
     .row_write      (row_write),
     .row_handle     (row_handle),
@@ -283,7 +280,6 @@ module jdu_top
     .lane_issue_valid (lane_issue_valid_q),
     .lane_issue_ready (lane_issue_ready),
     .lane_issue_word  (lane_issue_word),
-    .lane_completed   (lane_completed),
     .lane_busy        (lane_busy)
   );
 

@@ -1717,7 +1717,7 @@ module jdu_tb;
   // --------------------------------------------------------------------------
   // Core edges from a port transfer to the change of a LANE_BUSY bit
   localparam int BUSY_RISE        = 7;
-  localparam int BUSY_FALL        = 2;
+  localparam int BUSY_FALL        = 10;
   localparam int BUSY_FALL_EARLY  = 10;
 
   typedef enum int {JOB_IN, LAST_DONE, EARLY_RETIRE} busy_event_t;
@@ -1817,7 +1817,7 @@ module jdu_tb;
 
     // delays that put the change at the read's edge, give or take four
     kinds  = '{JOB_IN, LAST_DONE, EARLY_RETIRE};
-    centre = '{12, 17, 9};
+    centre = '{12, 9, 9};
     foreach (kinds[k]) begin
       seen = '0;
       for (int delay = centre[k] - 4; delay <= centre[k] + 4; delay++)
@@ -2164,8 +2164,9 @@ module jdu_tb;
     reg_check(REG_LANE_BUSY, 32'h0, 32'h0000_FFFF);
     set_lanes(16'hFFFF);
 
-    // A completed one-stage job holds nothing on its lane, even while its
-    // completion waits at the top behind a full waiting room.
+    // A one-stage job whose completion the lane has returned still holds
+    // its lane while its retire waits at the top behind a full waiting
+    // room, and lets it go once the slice has applied the retire.
     host_hold = 1'b1;
     set_lanes(16'h00FF);
     for (int i = 0; i < 8; i++)
@@ -2188,7 +2189,7 @@ module jdu_tb;
     if (!done)
       fail($sformatf("lane %0d did not complete its jobs while the host waited", LANE));
     wait_cycles(10);
-    reg_check(REG_LANE_BUSY, 32'h0, 32'h1 << LANE);
+    reg_check(REG_LANE_BUSY, 32'h1 << LANE, 32'h1 << LANE);
     host_hold = 1'b0;
     wait_idle(1000);
     reg_check(REG_LANE_BUSY, 32'h0, 32'h0000_FFFF);
