@@ -193,7 +193,7 @@ if { [info exists ::env(SLICE_MASTER)] } {
 source [file join [file dirname [info script]] repair_modes.tcl]
 function_setup_repair
 if { ![info exists ::env(HOLD_REPAIR_ROUTED)] } {
-  repair_timing_helper -hold
+  repair_timing_helper -hold {*}[hold_repair_args]
 }
 detailed_placement
 check_placement -verbose

@@ -20,7 +20,7 @@ repair_design_helper
 source [file join [file dirname [info script]] repair_modes.tcl]
 function_setup_repair
 if { ![info exists ::env(HOLD_REPAIR_ROUTED)] } {
-  repair_timing_helper -hold
+  repair_timing_helper -hold {*}[hold_repair_args]
 }
 
 # Moved and new cells are routed again.

@@ -11,7 +11,7 @@
 # modes by the callers.
 #
 # A level may give the router's own options for every hold repair
-# (HOLD_REPAIR_ARGS).
+# (HOLD_REPAIR_ARGS); no setup repair takes them.
 proc hold_repair_args { } {
   if { [info exists ::env(HOLD_REPAIR_ARGS)] } {
     return $::env(HOLD_REPAIR_ARGS)
@@ -22,7 +22,7 @@ proc hold_repair_args { } {
 proc function_setup_repair { } {
   set_case_analysis 0 [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_in*]
-  repair_timing_helper -setup {*}[hold_repair_args]
+  repair_timing_helper -setup
   unset_path_exceptions -setup -from [get_ports scan_in*]
   unset_case_analysis [get_ports scan_en]
 }

@@ -65,8 +65,9 @@ export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
-# The tree's skew is bounded well inside the 30 ps that sign-off allows the
-# port registers around their mean arrival.
+# The tree's skew is bounded well inside the 55.6 ps (5% of the period)
+# that sign-off and the project's check allow the port registers around
+# their mean arrival.
 export LEVEL_SDC              = $(SDC_FILE)
 export CTS_ARGS               = -max_skew 30
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
