@@ -43,9 +43,10 @@ set_load 4 [all_outputs]
 # top, and the top's part crosses the spine, up to about 400 um to the far
 # lanes. A port that meets a register at once gives the top 60% of the
 # function period (667 ps), and the slice keeps 411 ps after uncertainty.
-# A lane grant drives the queue pop and the root gate enable before its
-# register, so it splits the period evenly (555 ps outside), which still
-# covers the arbiter register and three slices of spine at the top.
+# A lane grant drives the queue's read pointer, fill count and head
+# register through the head multiplexer and the pointer logic, so it splits
+# the period evenly (555 ps outside), which still covers the arbiter
+# register and three slices of spine at the top.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
@@ -63,8 +64,7 @@ set_input_delay  {*}$core -min 0   [get_ports lane_grant*]
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# The same 60% split, so the top's 444 ps scan budget leaves 223 ps for the
-# wire between a scan port and a slice pin.
+# The same 60% split as the registered ports.
 set_input_delay  {*}$core -max 667 [get_ports {scan_en scan_in*}]
 set_input_delay  {*}$core -min 0   [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 667 [get_ports scan_out*]

@@ -32,7 +32,8 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the layout flow"
 
 # Port budgets: the top takes 60% of the period outside every registered
-# port; lane_grant also drives the queue pop and the root gate's enable
+# port; lane_grant drives the queue's read pointer, fill count and head
+# register through logic, and takes half
 [[timing.port]]
 name      = ["lane_grant*"]
 input_ns  = [0.0, 0.555]
