@@ -317,7 +317,7 @@ Reset           Domain     Effect when asserted alone
                            their values.
 ``apb_presetn`` apb_pclk   Returns ``CTRL`` and ``LANE_ENABLE`` to their reset
                            values, which the core then takes up. Core work goes
-                           on. ``apb_pready`` is low during the reset.
+                           on. ``apb_pready`` as in the interface, section 5.
 =============== ========== ====================================================
 
 After a core reset, ready and valid outputs fall after the second
@@ -326,10 +326,10 @@ third when the fall comes close to an edge. From the fourth edge until the
 clear has ended, ``ingress_ready``, every ``lane_cpl_ready``,
 ``lane_issue_valid`` and ``host_cpl_valid`` are low, so no transfer takes
 place. The configuration held in ``CTRL`` and ``LANE_ENABLE`` reaches the
-core before the clear ends, provided ``apb_pclk`` runs at 100 MHz. While
-the core is in reset, an APB access to a core register ends with
-``apb_pslverr``. After either reset ends, the APB side sends the
-configuration to the core again.
+core before the clear ends, provided ``apb_pclk`` runs at 100 MHz. APB
+accesses during a core reset are answered as the interface gives (section
+6). After either reset ends, the APB side sends the configuration to the
+core again.
 
 The engine lanes must be reset together with the core domain. A handle is
 free again after a core reset, so a completion of a job issued before the
@@ -396,8 +396,7 @@ and then the ingress, while completions keep flowing.
 A lane is taken out of service in three steps: clear its bit in
 ``LANE_ENABLE``, wait until its bit in ``LANE_BUSY`` reads 0, then stop or
 reset the engine. Flows already bound to the lane finish there. ``ERROR``
-bits are sticky and are cleared by writing 1. A read of a core register
-while the core is in reset ends with ``apb_pslverr``.
+bits are sticky and are cleared by writing 1.
 
 7 Scan
 ======

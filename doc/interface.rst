@@ -140,8 +140,9 @@ The dispatcher accepts jobs in order. A job is given a free handle from the
 stored under that handle. Which free handle is taken is free, except after a
 core reset (section 5). A handle stays in use until the slice has accepted the
 job's retire (section 3.4). A job waits in the ingress, and holds back every
-later job, while its slice has no free handle or no space for a job, or while
-an earlier job of that slice is blocked (section 3.3). ``ingress_ready`` is
+later job, while its slice has no free handle or no space for a job. A
+blocked job (section 3.3) waits in its slice with every later job of that
+slice, and jobs of other slices go on. ``ingress_ready`` is
 low while the dispatcher is disabled (``CTRL.enable`` = 0), during a core
 reset and until the flow-state table has been cleared after it.
 
@@ -162,8 +163,8 @@ and the bound lane. A job of flow F is handled as follows.
 4. Stage 0 is queued for the entry's lane.
 
 A lane is bound only among lanes whose bit in ``LANE_ENABLE`` is 1 and that
-have a free slot in the slice. The choice among them is free, except after a
-core reset (section 5). The slice holds a slot on the lane for each job from
+have a free slot in the slice. The choice among them is free, except for the
+first job that a slice takes after a core reset (section 5). The slice holds a slot on the lane for each job from
 its stage 0 until its last stage leaves the slice's queue, or until the job
 retires early on an error status. A slice holds at most ``QUEUE_DEPTH`` (8)
 slots for each lane. Clearing a lane's enable bit only stops new bindings to
@@ -219,8 +220,8 @@ With no contention, a job's stage 0 is offered on its lane 9 core cycles after
 the ingress transfer (at most 11). Each slice serves one flow-state operation
 (a job, a chained stage or a retire) in every cycle. The dispatcher sustains
 one new job and one chained stage in every cycle, that is 2,000 issue words in
-1,000 cycles, when flows spread over the slices and the lanes are always
-ready.
+1,000 cycles, when jobs and their chained stages spread evenly over the
+slices and the lanes are always ready.
 
 4 Where requests meet
 =====================
@@ -253,6 +254,9 @@ Several slices grant to one lane     One slice per cycle, round robin; the
 Host completions of one flow         In the order of the final completions on
                                      its lane.
 Host completions of different flows  Order free.
+Error and clear at one edge          An error and a write-1-to-clear of its
+                                     ``ERROR`` bit at one edge: the bit
+                                     stays set.
 Completion on a handle being retired The completion is dropped if it reaches
                                      the top after the slice accepted the
                                      retire. Sent earlier, it is a second
@@ -293,8 +297,10 @@ bound to the lane two such steps on from lane 0. That is lane 2 when every
 lane is enabled, and lane 5 when ``LANE_ENABLE`` is 0x0000_F0F0.
 
 An APB reset alone returns ``CTRL`` and ``LANE_ENABLE`` to their reset values,
-which the core then takes up. Core work goes on. ``apb_pready`` is low during
-the APB reset.
+which the core then takes up. Core work goes on. ``apb_pready`` falls after
+the second ``apb_pclk`` edge that follows the fall of ``apb_presetn`` and
+stays low until the third edge after its rise; an access begun in that time
+waits, with up to three wait states.
 
 6 Registers
 ===========
@@ -303,9 +309,13 @@ Registers are 32 bits wide at word addresses (``apb_paddr[1:0]`` is ignored).
 APB registers complete with no wait state. An access to a core register waits
 for a handshake with the core domain, which takes about 5 ``apb_pclk`` cycles;
 while the core is in reset it ends at once with ``apb_pslverr``, and one that
-is waiting when the core reset comes ends with ``apb_pslverr`` too. An access
-to an address that is not in the map below ends with ``apb_pslverr``. A write
-to a read-only register is ignored and completes with no error.
+is waiting when the core reset comes ends with ``apb_pslverr`` too. For these
+accesses the core is in reset from the second ``apb_pclk`` edge after
+``core_rst_n`` falls until the third edge after it rises; accesses during
+the table clear are served, with ``STATUS`` bit 16 at 0. An access to an
+address that is not in the map below ends with ``apb_pslverr``. A write to a
+read-only register is ignored and completes with no error, except a write
+to a core register while the core is in reset.
 
 ======= ============== ====== ======= ============== ==========================
 Offset  Name           Access Domain  Reset          Fields
@@ -330,18 +340,25 @@ Offset  Name           Access Domain  Reset          Fields
 0x028   LANE_APPLIED   RO     core    0x0000_FFFF    lane enables as applied
 ======= ============== ====== ======= ============== ==========================
 
+Bits that the table does not name read as 0, and writes to them are ignored.
+
 A write of ``CTRL`` or ``LANE_ENABLE`` takes effect in the APB register at
 once, and is sent to the core in the background. The core always runs the
 values that these registers read back, once the sending has ended. Writing 1
-to an ``ERROR`` bit clears it in the core. ``JOBS``, ``RETIRES`` and ``DROPS``
-count from the end of a core reset.
+to an ``ERROR`` bit clears it in the core. Whether an ``ERROR`` write that an
+APB reset cuts short clears its bits is free. ``JOBS``, ``RETIRES`` and
+``DROPS`` count from the end of a core reset. ``JOBS`` and ``RETIRES`` count a
+port transfer at the ``core_clk`` edge after it.
 
 A core register read returns the values that the core holds after the third
 ``core_clk`` rising edge following the first ``apb_pclk`` edge of the access
 phase (the first edge at which ``apb_penable`` is high). A ``core_clk`` edge at
 the same instant as that ``apb_pclk`` edge is not counted. The request crosses
 a two-flop synchronizer, so an edge within its setup window may be counted or
-not.
+not. An access that begins while the configuration is being sent to the core
+(after a write of ``CTRL`` or ``LANE_ENABLE``, or after either reset) waits
+for that send, so its snapshot, and the clear of an ``ERROR`` write, come up
+to two ``apb_pclk`` cycles later.
 
 Bit L of ``LANE_BUSY`` changes at the ``core_clk`` rising edge given in the
 table below, counted from the edge of the port transfer. The counts hold for a

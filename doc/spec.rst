@@ -117,7 +117,8 @@ Handles are allocated from the pool of the job's slice (handle bits 8:7), so
 the slice of a completion is known from its tag, and each slice has its own
 completion pipeline fed from chain table banks ``2s`` and ``2s+1``. A
 pipeline's load is bounded by its slice's rate of one operation per cycle, so
-the four pipelines sustain the peak for any mix of chain lengths. Completions
+the four pipelines sustain the peak when jobs and their chained stages
+spread evenly over the slices. Completions
 of one flow come from one lane, go through one pipeline in arrival order and
 reach the slice in that order.
 
@@ -128,8 +129,9 @@ reach the slice in that order.
 ---------
 
 The partition's ports are listed below. All are in the ``core_clk`` domain.
-Inputs go straight into a register at the partition boundary, and outputs
-come straight from a register.
+Inputs go straight into a register at the partition boundary, except
+``lane_grant``, which drives each lane queue's read pointer, fill count and
+head register through logic. Outputs come straight from a register.
 
 =============== ==== ===== ====================================================
 Port            Dir  Width Function
@@ -235,7 +237,8 @@ After a reset the slice writes zero to all 64 rows of its four macros, which
 takes 64 cycles, and then raises ``clear_done``. The slice has one clock gate
 at its root for the pipeline, FIFO storage, queues and counters. The gate is
 enabled by the reset, the clear, any input valid, any operation in the FIFOs
-or the pipeline, any queued word and any grant.
+or the pipeline, any queued word and a slot that a pop returns. A grant
+always finds a queued word, so it has no term of its own.
 
 The boundary registers stand behind 25 leaf gates of their own beside the
 root gate, never behind it. The gates and their enables are listed below.

@@ -61,7 +61,7 @@ the whole runs of the same layouts.
 
 | Target | Limit | Release 1.3 | Release 1.4 layouts | Run |
 |---|---|---|---|---|
-| Latency, ingress to stage-0 issue | at most 11 cycles | 10 | 10 | bench `latency` |
+| Latency, ingress transfer to stage-0 transfer on a ready lane (offered at 9) | at most 11 cycles | 10 | 10 | bench `latency` |
 | Slice rate | at least 1,000 ops per 1,000 cycles | 1,000 | 1,000 | bench `rate` |
 | Peak issue rate | at least 2,000 words per 1,000 cycles | 2,000 | 2,000 | bench `peak` |
 | Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | slice 100% and 99.4%, top 100% and 99.75% | whole runs |
