@@ -1360,6 +1360,8 @@ module jdu_tb;
   // A lane that stops taking words
   // --------------------------------------------------------------------------
   // Traffic goes to one slice at a time, so that its jobs block on the lane.
+  localparam int LANE_FIFO_WORDS = 4;
+
   task automatic run_stopped_lane();
     int lane;
     int waited;
@@ -1408,6 +1410,28 @@ module jdu_tb;
       wait_cycles(60);
       lane_ready_mode[l] <= READY_ALWAYS;
       wait_idle(1000);
+    end
+
+    // Each slice alone fills each stopped lane: the lane FIFO takes four
+    // words and the slice's mirror at the top holds four more. The lane
+    // then takes one word at a time with a pause after each, so that room
+    // in the FIFO meets a mirror of four with nothing else moving.
+    for (int l = 0; l < LANES; l++) begin
+      set_lanes(16'h1 << l);
+      for (int s = 0; s < SLICES; s++) begin
+        lane_ready_mode[l] <= READY_STOP;
+        for (int i = 0; i < 2 * LANE_FIFO_WORDS; i++)
+          void'(push_job(flow_of(s, 72 + i, 44 + l), 1, 1'b0));
+        wait_cycles(60);
+        repeat (2 * LANE_FIFO_WORDS) begin
+          lane_ready_mode[l] <= READY_ALWAYS;
+          @(posedge core_clk);
+          lane_ready_mode[l] <= READY_STOP;
+          wait_cycles(6);
+        end
+        lane_ready_mode[l] <= READY_ALWAYS;
+        wait_idle(400);
+      end
     end
     set_lanes(16'hFFFF);
 
@@ -2238,7 +2262,8 @@ module jdu_tb;
     steady_settings(1);
 
     case (test)
-      "rate", "peak", "random", "stopped_lane", "workload": watchdog_cycles = 40000;
+      "rate", "peak", "random", "workload":                 watchdog_cycles = 40000;
+      "stopped_lane":                                       watchdog_cycles = 60000;
       "errors":                                             watchdog_cycles = 40000;
       "apb":                                                watchdog_cycles = 80000;
       default:                                              watchdog_cycles = 25000;
