@@ -289,3 +289,18 @@ check-idle-power: $(CHECKS_DIR)/power_load.log $(CHECKS_DIR)/power_idle.log $(CH
 	tclsh $(CHECKS_HOME)/idle_power.tcl $(CHECKS_DIR)/power_load.log $(CHECKS_DIR)/power_idle.log \
 	  > $(CHECKS_DIR)/idle_power.log 2>&1; \
 	$(call checks_judge,$(CHECKS_DIR)/idle_power.log)
+
+# ----------------------------------------------------------------------------
+# One bench run on the RTL (make bench-rtl TEST=name)
+# ----------------------------------------------------------------------------
+# For runs that sign-off does not make, such as enable_race, which fails on
+# the current RTL.
+TEST        ?= latency
+BENCH_FILES  = $(shell python3 -c 'import json; d = json.load(open("designs/jdu_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: bench-rtl
+bench-rtl: $(CHECKS_CELLS)
+	mkdir -p $(BUILD)/bench_rtl
+	$(call sim_run,jdu_tb,+define+JDU_RTL_PROBES $(CHECKS_CELLS) sram/fakeregfile_64x64.v \
+	  $(BENCH_FILES) +test=$(TEST),$(BUILD)/bench_rtl/$(TEST).log); \
+	  status=$$?; grep -E '^(run|BENCH)' $(BUILD)/bench_rtl/$(TEST).log | tail -3; exit $$status

@@ -2083,6 +2083,69 @@ module jdu_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // A LANE_BUSY read in one request with a lane-enable send
+  // --------------------------------------------------------------------------
+  // Two LANE_ENABLE writes back to back leave the second send pending, so
+  // the LANE_BUSY read behind them reaches the core in the same request. A
+  // job enters d cycles into the writes. Bit L must not read 0 with L
+  // disabled while a word is still to be issued on L. Sign-off does not run
+  // this test: it fails on the current RTL, which takes the snapshot one
+  // edge after the new enables are applied.
+  localparam int RACE_LANE  = 6;
+  localparam int RACE_OTHER = 9;
+
+  int lane_issue_count[LANES];
+
+  initial
+    foreach (lane_issue_count[l])
+      lane_issue_count[l] = 0;
+
+  always @(posedge core_clk)
+    for (int l = 0; l < LANES; l++)
+      if (lane_issue_valid[l] === 1'b1 && lane_issue_ready[l] === 1'b1)
+        lane_issue_count[l]++;
+
+  task automatic run_enable_race();
+    logic [31:0] busy;
+    logic [31:0] applied;
+    int          issued;
+    int          faults;
+
+    steady_settings(1);
+    faults = 0;
+    for (int d = 0; d < 120; d++) begin
+      set_lanes(16'h1 << RACE_LANE);
+      lane_ready_mode[RACE_LANE] <= READY_STOP;
+      lanes_allowed = (16'h1 << RACE_LANE) | (16'h1 << RACE_OTHER);
+      wait_cycles(5);
+      fork
+        begin
+          reg_write(REG_LANE_ENABLE, 32'h1 << RACE_LANE);
+          reg_write(REG_LANE_ENABLE, 32'h1 << RACE_OTHER);
+          reg_read(REG_LANE_BUSY, busy);
+        end
+        begin
+          wait_cycles(d);
+          void'(push_job(flow_of(d % SLICES, 20 + d, 7), 1, 1'b0));
+        end
+      join
+      reg_read(REG_LANE_APPLIED, applied);
+      issued = lane_issue_count[RACE_LANE];
+      wait_cycles(50);
+      lane_ready_mode[RACE_LANE] <= READY_ALWAYS;
+      wait_idle(2000);
+      if (busy[RACE_LANE] === 1'b0 && applied[RACE_LANE] === 1'b0 &&
+          lane_issue_count[RACE_LANE] != issued) begin
+        faults++;
+        fail($sformatf("enable race, d = %0d: LANE_BUSY bit %0d read 0 with the lane disabled, and the lane then took issue words (%0d)",
+                       d, RACE_LANE, lane_issue_count[RACE_LANE] - issued));
+      end
+    end
+    $display("enable race: %0d of 120 entries issued on the lane after a read of 0", faults);
+    set_lanes(16'hFFFF);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
   task automatic run_apb();
@@ -2266,6 +2329,7 @@ module jdu_tb;
       "stopped_lane":                                       watchdog_cycles = 60000;
       "errors":                                             watchdog_cycles = 40000;
       "apb":                                                watchdog_cycles = 80000;
+      "enable_race":                                        watchdog_cycles = 200000;
       default:                                              watchdog_cycles = 25000;
     endcase
     fork
@@ -2297,6 +2361,7 @@ module jdu_tb;
       "order":        run_order();
       "random":       run_random();
       "apb":          run_apb();
+      "enable_race":  run_enable_race();
       default:        fail($sformatf("unknown run %s", test));
     endcase
 
