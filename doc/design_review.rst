@@ -336,3 +336,43 @@ D13   The root enable holds every row    none     None needed.                  
       write, the clear, scan, latency
       and rate.
 ===== ================================== ======== ====================================== ============================
+
+7 Lane busy review
+==================
+
+The mend of ``LANE_BUSY`` (a count of bound jobs for each lane in each
+slice in place of the top's count of words out on the lane) was read
+against the interface, the specification and the RTL by a reviewer who had
+no part in it, after the RTL change and before the layouts. The reviewer
+ran all twelve bench runs and one directed run of their own, and reasoned
+the rest. The findings are listed below.
+
+===== ================================== ======== ====================================== ============================
+Item  Failing case                       Severity Fix                                    Covered by
+===== ================================== ======== ====================================== ============================
+L1    Two ``LANE_ENABLE`` writes back to serious  Open. The change neither made nor      ``enable_race`` (fails; not
+      back and a ``LANE_BUSY`` read: the          mended it (release 1.4's RTL fails     a sign-off run)
+      read shares the second write's              alike). A snapshot taken three edges
+      request, and its snapshot misses a          after an apply that changes the lanes,
+      job bound to the disabled lane in           with the acknowledge held until then,
+      the three edges around the apply.           would close it.
+      The lane then issues the job's
+      word after its bit read 0.
+L2    A tag returned twice is accepted   minor    No RTL change: the input breaks the    reading of section 6
+      against a later job of its flow,            lane protocol. Interface section 6
+      and the bit falls while that job's          says so.
+      word is out.
+L3    The counts take the late S2        advice   No change: the path has the depth of   slice setup, S30s
+      decision, like the slot counts,             the slot counts' path.
+      with more load.
+L4    "A JOB raises it" leaves out the   advice   Specification section 5.4 says a JOB   reading of section 5.4
+      replayed JOB.                               that commits.
+===== ================================== ======== ====================================== ============================
+
+The count of each lane equals the sum of the in-flight counts of the
+entries bound to it, because both change in the same S2 edge and an entry
+is replaced only while idle, so it neither wraps nor stays set after the
+last retire. Eight bits hold a slice's 128 handles. Drops and rejects,
+early and last-stage retires, NEXT operations, replayed jobs, the waiting
+room, both resets and the edges 7 and 10 were worked through and held;
+the edges and resets were also run.

@@ -375,4 +375,6 @@ falls  10     completion transfer on lane L that retires the job: its last
 
 A completion that is dropped or rejected (section 3.4) leaves the bit as it
 is. A retire that waits at the top behind a full waiting room (section 3.5)
-keeps the bit set until the slice has applied it.
+keeps the bit set until the slice has applied it. A tag returned twice and
+accepted (section 3.4) counts as the retire of a later job of its flow, so
+the bit can then fall while that job's word is still out.

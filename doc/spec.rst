@@ -223,9 +223,10 @@ it. The job keeps the slot while a further stage is pending, and gives it back
 when its last stage leaves the queue or when it retires early on an error
 status. A NEXT operation therefore always finds space, and a lane that stops
 cannot block the completions that free it. A second count for each lane
-holds the jobs bound to it: a JOB raises it in S2, and an accepted RETIRE
-lowers it in S2. ``lane_held`` is high while it is not zero. A completion that the top drops
-or the slice rejects changes neither count. Each lane queue holds
+holds the jobs bound to it: a JOB that commits in S2 raises it, and a
+RETIRE accepted in S2 lowers it. ``lane_held`` is high while it is not
+zero. A completion that the top drops or the slice rejects changes neither
+count. Each lane queue holds
 ``QUEUE_DEPTH`` issue words. Its head is loaded into the lane's head output
 register in the cycle after a grant, and the head output is zero in every
 other cycle.
