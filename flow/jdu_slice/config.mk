@@ -37,9 +37,12 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 # At the floorplan the core holds cells, scan flip-flops, taps and macros at
 # 52% (make checks). With the storage rows behind gates of their own the
 # netlist lost its hold multiplexers, and the core shrank from 96.4 um to
-# 89.1 um a side to stay at 52%.
-export DIE_AREA            = 0 0 91.260 91.260
-export CORE_AREA           = 1.080 1.080 90.180 90.180
+# 89.1 um a side to stay at 52%. The bound-job counts then took it to
+# 53.2%, so the core grew to 91.26 um from south to north and kept its
+# 89.1 um width, which holds the M5 straps where both macro columns need
+# them (slice_pdn.tcl).
+export DIE_AREA            = 0 0 91.260 93.420
+export CORE_AREA           = 1.080 1.080 90.180 92.340
 export CORE_MARGIN         = 1.08
 export TAP_DISTANCE        = 25
 export MACRO_ROWS_HALO_X   = 0.54
