@@ -14,8 +14,8 @@ and the design behind them in the specification.
 These notes describe the layouts of release 1.3, slice S25 and top T38
 (run record 22), which is the release signed off; its hand-off views are
 those of tag ``release-1.3``. The views in ``views/`` at later commits are
-those of layouts S29 and T42 of release 1.4, which is not signed off (run
-record 23). Both levels end SIGNOFF PASS in their whole runs and
+those of the latest layouts, now slice S31 and top T44 (run record 24),
+which are not signed off. Both levels end SIGNOFF PASS in their whole runs and
 their release runs. Of the project's own checks, the idle power of
 section 9 misses its bar, and every other passes. The top is timed with
 the slice's hand-off views of section 11. The points that the project's

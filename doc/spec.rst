@@ -481,24 +481,28 @@ design at ``QUEUE_DEPTH`` 8 (run records 02 and 03).
 =========================================== ==========================
 Item                                        Size
 =========================================== ==========================
-Slice die at 52% utilization                91.3 um by 91.3 um
+Slice die at 52% utilization                91.3 um by 93.4 um
 Channel between slices                      10 um (at most 12 um)
 West block (8 chain table macros, ingress,  60 um wide
 completion pipelines, APB)
 Spine (lane FIFOs, completion skids, group  45 um high
 stage)
-Die                                         457.2 um by 138.5 um
+Die                                         457.2 um by 140.7 um
 =========================================== ==========================
 
 The slice's outline is an input of the flow. It was fixed at RTL freeze at
 98.604 um by 98.820 um (core 96.444 um by 96.660 um), and shrank in release
 1.3 to 91.260 um by 91.260 um (core 89.100 um a side), when the storage rows'
-gates took their hold multiplexers out of the netlist. The 52% holds at the
+gates took their hold multiplexers out of the netlist. The bound-job counts
+of section 5.4 took the floorplan to 53.2%, and the die grew to 91.260 um
+by 93.420 um (core 89.100 um by 91.260 um). Its width stays, so that the M5
+straps keep their place beside both macro columns. The 52% holds at the
 floorplan, where the core holds the scan flip-flops, taps, ties and macros,
 and is checked there within one point. Placement, the clock tree and repair
 raise the figure, and the routed utilization is reported beside it. If a
 change moves the floorplan's figure more than one point, the slice outline
-may shrink back to 52% and the top's with it, but neither outline grows. Its four macros stand in two columns of two at
+is sized again to 52% and the top's follows, within the goals of 9,750 um2
+and 71,100 um2. Its four macros stand in two columns of two at
 the north end of its west and east edges, the west column mirrored so that
 both face the pipeline between them (way 0 west, way 1 east). The lane
 queues fill the south half beside the head outputs, and every signal pin is
@@ -559,13 +563,13 @@ logic, most of it hold multiplexers. Layout adds taps, ties, clock buffers and
 repair buffers to each level; the placed and routed counts are in the run
 records and the README.
 
-The slice has 6,386 registers, of which 4,816 are in the lane queues. Its
+The slice had 6,386 registers, of which 4,816 are in the lane queues. Its
 synthesized netlist had 22,298 cells against its estimate of 24,000, with
 ``QUEUE_DEPTH`` at 8. With the storage rows gated by synthesis (section
-5.5) the hold multiplexers of 4,873 row bits went, and the netlist has
-13,786 cells (about 16,000 as placed), well under the estimate at the
-largest accepted ``QUEUE_DEPTH``. The function and the sizing parameter are
-unchanged.
+5.5) the hold multiplexers of 4,873 row bits went, and the netlist had
+13,786 cells (about 16,000 as placed). The bound-job counts of section 5.4
+added 128 registers, and the netlist now has 14,555 cells (17,198 as placed
+on S31), well under the estimate at the largest accepted ``QUEUE_DEPTH``.
 
 11 RTL freeze
 =============
@@ -578,21 +582,23 @@ and the completion FIFO depth of finding V1. The RTL is frozen again at ``0e51ac
 unchanged. The lane FIFO, link and result FIFO words were later declared as
 packed arrays, which changes no function and no cell count, because
 sign-off's RTL reader took the unpacked arrays, written word by word under
-gated clocks, for memories that it could not map. From there on a change of function is an ECO: the frozen RTL and
-scripts stay as they are, the change is a patch that is applied to a copy,
-and the ECO has a sign-off configuration of its own with the same limits and
-a ``[frozen]`` table. The outlines, now goals of the specification's limits,
+gated clocks, for memories that it could not map. An ECO keeps the frozen RTL and scripts
+as they are: its change is a patch that is applied to a copy, and it has a
+sign-off configuration of its own with the same limits and a ``[frozen]``
+table. The outlines, now goals of the specification's limits,
 are listed below. Release 1.3 changed no RTL. Its synthesis gates the
 slice's storage rows, which shrank both outlines (section 9). Release 1.4
 reopened the RTL for idle power, on the breakdown of run record 22: the
 row branch gate and the SRAM port gates of section 8. Each level's netlist
 is proved equal to the RTL of release 1.3 with gates read as enables
 (``make equiv-rtl-jdu_slice``, ``make equiv-rtl-jdu_top``), and the
-outlines are unchanged.
+outlines are unchanged. The mend of ``LANE_BUSY`` (section 5.4) changes
+function in the RTL as well, with both levels laid out again, because its
+128 flip-flops in each slice are more than spare cells could give.
 
 ============ ===================== ================
 Level        Die                   Area
 ============ ===================== ================
-slice        91.3 um by 91.3 um    8,328 um2
-top          457.2 um by 138.5 um  63,329 um2
+slice        91.3 um by 93.4 um    8,525 um2
+top          457.2 um by 140.7 um  64,317 um2
 ============ ===================== ================
