@@ -84,6 +84,14 @@ T41     top       final        +11.3    0      +5.0   n/a       0     6,006    `
 S29s    slice     sign-off     +12.8    0      +10.2  n/a       0     3,456    ``23_release_1_4.rst``
 T42     top       final        +12.0    0      +15.0  n/a       0     6,057    ``23_release_1_4.rst``
 T42s    top       sign-off     +18.0    0      +11.5  n/a       0     6,083    ``23_release_1_4.rst``
+S30     slice     final        +12.9    0      +11.0  n/a       0     3,572    ``24_lane_busy.rst``
+T43     top       final        +12.4    0      +14.7  n/a       0     5,858    ``24_lane_busy.rst``
+S30s    slice     sign-off     +20.0    0      +11.0  n/a       0     3,586    ``24_lane_busy.rst``
+T43s    top       sign-off     +18.2    0      +12.7  n/a       0     5,884    ``24_lane_busy.rst``
+S31     slice     final        +13.1    0      +10.9  n/a       0     3,557    ``24_lane_busy.rst``
+T44     top       final        +5.1     0      +15.2  n/a       0     5,997    ``24_lane_busy.rst``
+S31s    slice     sign-off     +18.6    0      +10.7  n/a       0     3,571    ``24_lane_busy.rst``
+T44s    top       sign-off     +17.3    0      +10.9  n/a       0     6,024    ``24_lane_busy.rst``
 ======= ========= ============ ======== ====== ====== ========= ===== ======== ==========================
 
 From the clock tree on, setup is read in function mode (``scan_en`` held
