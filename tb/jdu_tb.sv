@@ -1876,8 +1876,7 @@ module jdu_tb;
   // trial to the next: r = ea - release and d = ingress - release + ed, in
   // core edges from the reference edge.
   task automatic service_trial(input int d_target, input int r_target, inout int ea,
-                               inout int ed, inout int last_lane, output int d_seen,
-                               output int r_seen);
+                               inout int ed, output int d_seen, output int r_seen);
     logic [14:0]  op1;
     logic [14:0]  op2;
     logic [31:0]  flow;
@@ -1942,7 +1941,6 @@ module jdu_tb;
     r_seen = int'(state_edge - u_model.jobs[jn1].t_final);
     ea     = r_seen + release_at;
     ed     = d_seen - ingress_at + release_at;
-    last_lane = lane;
 
     if (u_model.jobs[jn2].lane == lane)
       service_on_lane++;
@@ -1960,16 +1958,14 @@ module jdu_tb;
     bit  covered[D_COUNT][R_COUNT];
     int  ea;
     int  ed;
-    int  last_lane;
     int  d_seen;
     int  r_seen;
     int  tries;
     int  missing;
 
     // first estimates; each trial measures them again
-    ea        = 20;
-    ed        = 0;
-    last_lane = -1;
+    ea = 20;
+    ed = 0;
     foreach (covered[i, j])
       covered[i][j] = 1'b0;
 
@@ -1977,7 +1973,7 @@ module jdu_tb;
       for (int r = SERVICE_R_FIRST; r <= SERVICE_R_LAST; r++) begin
         tries = 0;
         while (!covered[d - SERVICE_D_FIRST][r - SERVICE_R_FIRST] && tries < 4) begin
-          service_trial(d, r, ea, ed, last_lane, d_seen, r_seen);
+          service_trial(d, r, ea, ed, d_seen, r_seen);
           if (d_seen >= SERVICE_D_FIRST && d_seen <= SERVICE_D_LAST &&
               r_seen >= SERVICE_R_FIRST && r_seen <= SERVICE_R_LAST)
             covered[d_seen - SERVICE_D_FIRST][r_seen - SERVICE_R_FIRST] = 1'b1;
