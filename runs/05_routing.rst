@@ -48,8 +48,9 @@ corner.
 Run                                                       Setup     Hold    Slew
                                                           (ps)      (ps)    faults
 ========================================================= ========= ======= =======
-Flow's repair after global routing                        global route stopped
-                                                          (34,256 buffers, overflow)
+Flow's repair after global routing                        stopped   n/a     n/a
+                                                          at global
+                                                          route
 No repair_design on global routes, capacity 0.85          -22       +7.4    23
 Noise cures off from placement, tree evened on routes     -139      +6.1    n/a
 Noise cures off on global routes only, port buffers kept  +7.1      +9.0    102

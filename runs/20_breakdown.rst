@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run record 20: where the cells and the power of 1.2 go
-=====================================================
+======================================================
 
 Release 1.2 holds the slice's layout S14 and the top's layout T25. This
 record counts their cells and their power by kind and by cause before

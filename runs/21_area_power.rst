@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 Run record 21: release 1.3, area and power at the causes
-=====================================================
+========================================================
 
 Release 1.3 acts on the causes that run record 20 found in layouts S14 and
 T25. The RTL is unchanged. The slice's synthesis gates its storage rows,

@@ -59,9 +59,9 @@ unchanged (latency 10 cycles, slice rate 1,000, peak 2,000). The ``apb``
 run's check of a one-stage job whose retire waits behind a full waiting
 room now expects the lane's bit set until the slice has applied the
 retire, as the rule requires; it had expected 0. The placed slice is
-proved equal to the RTL (``make equiv-jdu_slice``, EQUIVALENT). The
-netlist-against-release-1.3 targets now report the change, as they must
-(``make equiv-rtl-jdu_slice``: NOT-EQUIVALENT at ``lane_held[2]``).
+proved equal to the RTL (``make equiv-jdu_slice``). The
+netlist-against-release-1.3 targets now report the change, as they must:
+``make equiv-rtl-jdu_slice`` fails with a difference at ``lane_held[2]``.
 
 By synthesis's own count the counts cost the slice 128 flip-flops and 636
 other cells (13,795 to 14,559 cells, 3,601.9 to 3,697.5 um2, against a
