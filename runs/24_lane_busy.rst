@@ -216,6 +216,12 @@ flat skew from 86.2 to 46.2 ps.
 ``bash .ci/run`` passed from a clean clone of ``b0db9d2`` with an empty
 ``HOME`` and ``CI`` set, in 10.5 minutes beside the project's checks; the
 slice's function checks ended with the mutants open on the pending row.
+``make signoff THREADS=8`` from another clean clone of ``b0db9d2`` rebuilt
+S31's and T44's DEF and GDS files byte for byte, ended the slice's whole
+run SIGNOFF OPEN (28 checks passed, ``lock`` not applicable without a
+locked copy beside the clone) and the top's SIGNOFF OPEN (29 passed),
+wrote ``runs/signoff.csv`` unchanged, and stopped at the idle power check
+after 59 minutes.
 
 7 Mutants
 =========

@@ -11,7 +11,7 @@ two-port SRAM of the new memory release (24 macros).
 
 ![Floorplan of the top level](doc/images/jdu_top_floorplan.png)
 
-The picture shows the routed top (457.2 um by 138.5 um): the four slices in
+The picture shows the routed top (457.2 um by 140.7 um): the four slices in
 a row (dark blue), the west block with the eight chain table macros in two
 columns (red), the ingress (green), the APB registers (purple) and the
 completion path (orange), and the spine along the south edge with the lane
@@ -48,98 +48,114 @@ The top's release run passes with 32 checks; the slice's release run
 fails its mutants check, at 25 of 30 by the locked bench alone (open
 items).
 
+Since release 1.4 a lane's `LANE_BUSY` bit stays set until the slice has
+applied the retire of the lane's last job (run record 24). Each slice
+counts the jobs bound to each lane, and the top's count of words out on
+the lane, which fell at every completion transfer, is gone, so the
+out-of-service procedure no longer lets a job of a finishing flow onto a
+lane that reads idle. The documents now state what the design does where
+they did not. On layouts S31 and T44, built from commit `2e5889e`, both
+whole runs end SIGNOFF OPEN: the slice's mutants check catches 24 of 30
+against 26 (pending row), and the top's levels check is open on the
+slice's report. Every other check of both levels passes. Idle power is
+15.50% of full load, 0.13 mW short of 15%.
+
 ## Targets and results
 
 The table gives each target of the specification against its measured
 figure and the run that made it, for release 1.3 (layouts S25 and T38,
-built from commit `62489be`) and for the layouts of release 1.4 (S29 and
-T42, built from commit `dfdf093`). Run records are in `runs/`, and
-`runs/signoff.csv` holds the figures of the latest whole sign-off runs of
-both levels (`--record`), now S29s and T42s. The project's own checks
+built from commit `62489be`) and for the current layouts S31 and T44,
+built from commit `2e5889e`. Release 1.4's layouts S29 and T42 are given
+in run record 23. Run records are in `runs/`, and `runs/signoff.csv`
+holds the figures of the latest whole sign-off runs of both levels
+(`--record`), now S31s and T44s. The project's own checks
 were run by `make checks CHECKS_STAGE=final`, read with the extraction of
 the whole runs of the same layouts.
 
-| Target | Limit | Release 1.3 | Release 1.4 layouts | Run |
+| Target | Limit | Release 1.3 | S31 and T44 | Run |
 |---|---|---|---|---|
 | Latency, ingress transfer to stage-0 transfer on a ready lane (offered at 9) | at most 11 cycles | 10 | 10 | bench `latency` |
 | Slice rate | at least 1,000 ops per 1,000 cycles | 1,000 | 1,000 | bench `rate` |
 | Peak issue rate | at least 2,000 words per 1,000 cycles | 2,000 | 2,000 | bench `peak` |
-| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | slice 100% and 99.4%, top 100% and 99.75% | whole runs |
-| Mutants | 26 of 30 | slice 26, top 27 | slice 26 (25 by the locked bench alone), top 27 | whole runs |
-| Setup and hold, slice, all corners and modes | slack at least 0 | +16.8 ps, +13.5 ps | +12.8 ps, +10.2 ps | S25s, S29s |
-| Setup and hold, top, all corners and modes | slack at least 0 | +19.0 ps, +12.4 ps | +18.0 ps, +11.5 ps | T38s, T42s |
-| Setup and hold, flat through both levels | slack at least 0 | +16.8 ps, +12.4 ps, gate enables +52.0 ps | +18.6 ps (slow), +7.8 ps (fast), gate enables +9.7 ps (slow) | `make checks` |
-| Skew, insertion delay, flat, slow corner | 100 ps, 595 ps | 74.9 ps, 458.3 ps | 86.2 ps, 494.8 ps | `make checks` |
-| Port-register spread, flat, slow corner | 55.6 ps (5% of the period) | 38.3 ps | 47.4 ps | `make checks` |
-| Static IR drop, slice share | 0.5% | 0.371% VDD, 0.342% VSS | 0.214% VDD, 0.198% VSS | S25s, S29s |
-| Static IR drop, top share | 1.5% | 1.23% VDD, 1.49% VSS | 0.716% VDD, 0.821% VSS (5.0 and 5.7 mV) | T38s, T42s |
-| Idle standard-cell power | at most 15% of full load | 31.27% (8.09 against 25.89 mW), FAIL | 16.67% (4.40 against 26.37 mW), FAIL | `make checks` |
-| Sign-off power, typical corner, load window | | slice 28.7 mW, top 173.8 mW | slice 16.7 mW, top 100.6 mW | whole runs |
-| Slice outline | at most 9,750 um2 | 91.3 um by 91.3 um, 8,328 um2 | unchanged | whole runs |
-| Top outline | at most 71,100 um2 | 457.2 um by 138.5 um, 63,329 um2 | unchanged | whole runs |
-| Clock latency at the ports, sign-off, slow corner | | slice 169.8 ps, top 439.6 ps | slice 248.2 ps, top 459.1 ps | whole runs |
-| Slice utilization | 52% at the floorplan, within 1 point | 52.01% | 51.91% | `make checks` |
-| Slice size | about 24,000 cells | 13,782 synthesized, 16,374 in the layout | 13,791 synthesized, 16,307 in the layout | whole runs |
-| Top's own size | planned 28,000 synthesized | 27,985 synthesized, 40,444 in the layout | 28,089 synthesized, 39,870 in the layout | whole runs |
-| SLVT share | at most 25% per level | 3.13% slice, 5.41% top | 2.24% slice, 4.16% top | `make checks` |
+| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | slice 100% and 99.4%, top 100% and 99.74% | whole runs |
+| Mutants | 26 of 30 | slice 26, top 27 | slice 24 (23 by the design's bench alone), FAIL, top 28 | whole runs |
+| Setup and hold, slice, all corners and modes | slack at least 0 | +16.8 ps, +13.5 ps | +18.6 ps, +10.7 ps | S25s, S31s |
+| Setup and hold, top, all corners and modes | slack at least 0 | +19.0 ps, +12.4 ps | +17.3 ps, +10.9 ps | T38s, T44s |
+| Setup and hold, flat through both levels | slack at least 0 | +16.8 ps, +12.4 ps, gate enables +52.0 ps | +30.0 ps (slow), +10.7 ps (fast), gate enables +21.0 ps (slow) | `make checks` |
+| Skew, insertion delay, flat, slow corner | 100 ps, 595 ps | 74.9 ps, 458.3 ps | 46.2 ps, 446.7 ps | `make checks` |
+| Port-register spread, flat, slow corner | 55.6 ps (5% of the period) | 38.3 ps | 22.4 ps | `make checks` |
+| Static IR drop, slice share | 0.5% | 0.371% VDD, 0.342% VSS | 0.211% VDD, 0.227% VSS | S25s, S31s |
+| Static IR drop, top share | 1.5% | 1.23% VDD, 1.49% VSS | 0.716% VDD, 0.824% VSS (5.0 and 5.8 mV) | T38s, T44s |
+| Idle standard-cell power | at most 15% of full load | 31.27% (8.09 against 25.89 mW), FAIL | 15.50% (4.07 against 26.28 mW), FAIL | `make checks` |
+| Sign-off power, typical corner, load window | | slice 28.7 mW, top 173.8 mW | slice 16.8 mW, top 100.5 mW | whole runs |
+| Slice outline | at most 9,750 um2 | 91.3 um by 91.3 um, 8,328 um2 | 91.3 um by 93.4 um, 8,525 um2 | whole runs |
+| Top outline | at most 71,100 um2 | 457.2 um by 138.5 um, 63,329 um2 | 457.2 um by 140.7 um, 64,317 um2 | whole runs |
+| Clock latency at the ports, sign-off, slow corner | | slice 169.8 ps, top 439.6 ps | slice 164.5 ps, top 430.2 ps | whole runs |
+| Slice utilization | 52% at the floorplan, within 1 point | 52.01% | 51.93% | `make checks` |
+| Slice size | about 24,000 cells | 13,782 synthesized, 16,374 in the layout | 14,555 synthesized, 17,198 in the layout | whole runs |
+| Top's own size | planned 28,000 synthesized | 27,985 synthesized, 40,444 in the layout | 26,718 synthesized, 40,030 in the layout | whole runs |
+| SLVT share | at most 25% per level | 3.13% slice, 5.41% top | 2.36% slice, 6.37% top | `make checks` |
 | Withdrawn 128x64 macro | none | none | none | `make synth`, fault `withdrawn_sram` |
 
 The slice's size stays with `QUEUE_DEPTH` at its largest value, 8. The
-bars of release 1.4 against release 1.3 (S25 and T38) are below. Cells are
-counted with fill, decap, taps and macros aside (`scripts/cell_growth.py`).
+bars of release 1.4 against release 1.3 (S25 and T38) are below, with the
+current layouts against them. Cells are counted with fill, decap, taps and
+macros aside (`scripts/cell_growth.py`). The slice's cell bar moves: the
+bound-job counts add 764 cells in synthesis, 128 of them registers, and S31
+has 17,198 cells against 16,701.
 
-| Bar of release 1.4 | Release 1.3 | Release 1.4 layouts | Met |
+| Bar of release 1.4 | Release 1.3 | S31 and T44 | Met |
 |---|---|---|---|
-| Idle power at most 15% of full load | 31.27% | 16.67% | no |
-| Full load no higher than 25.89 mW | 25.89 mW | 26.37 mW | no |
-| Flat insertion at most 595 ps, skew at most 100 ps, port spread at most 55.6 ps | 458.3, 74.9, 38.3 ps | 494.8, 86.2, 47.4 ps | yes |
-| Flat setup, hold and gate-enable slack at least 0 at both corners | met | setup +18.6, hold +7.8, enables +9.7 ps (worst of both corners) | yes |
-| SIGNOFF PASS in whole and release runs | both levels | whole runs S29s and T42s pass; the slice's release run fails (mutants), the top's passes with 32 checks | no |
-| Sign-off power no higher than 28.7 mW (slice) and 173.8 mW (top) | 28.7, 173.8 mW | 16.7, 100.6 mW | yes |
-| Top's drop on VSS at most 1.4% | 1.49% | 0.821% | yes |
-| Cells at most 2% over 16,374 and 40,444 | 16,374, 40,444 | 16,307, 39,870 | yes |
-| Top hold buffers at most 2,800 | 2,513 | 2,105 | yes |
+| Idle power at most 15% of full load | 31.27% | 15.50% | no |
+| Full load no higher than 25.89 mW | 25.89 mW | 26.28 mW | no |
+| Flat insertion at most 595 ps, skew at most 100 ps, port spread at most 55.6 ps | 458.3, 74.9, 38.3 ps | 446.7, 46.2, 22.4 ps | yes |
+| Flat setup, hold and gate-enable slack at least 0 at both corners | met | setup +30.0, hold +10.7, enables +21.0 ps (worst of both corners) | yes |
+| SIGNOFF PASS in whole and release runs | both levels | whole runs S31s and T44s end OPEN (the slice's mutants); no release run | no |
+| Sign-off power no higher than 28.7 mW (slice) and 173.8 mW (top) | 28.7, 173.8 mW | 16.8, 100.5 mW | yes |
+| Top's drop on VSS at most 1.4% | 1.49% | 0.824% | yes |
+| Cells at most 2% over 16,374 and 40,444 | 16,374, 40,444 | 17,198, 40,030 | slice no, top yes |
+| Top hold buffers at most 2,800 | 2,513 | 1,445 | yes |
 | Latency 10 cycles, slice rate 1,000, peak 2,000 | met | met | yes |
-| `make signoff` as one command from a clean clone | not run | not run | no |
+| `make signoff` as one command from a clean clone | not run | both levels OPEN, stopped at idle power, 59 minutes | no |
 
 ## Open items
 
-`signoff/pending` holds two rows of the project's own, and the following
-were not done, not checked or found open.
+`signoff/pending` holds the slice's mutants and two rows of the project's
+own, and the following were not done, not checked or found open.
 
-- Idle power misses 15% of full load on the layouts of release 1.4:
-  4.40 mW against 26.37 mW at full load, 16.67% (31.27% on release 1.3) (pending row `check_idle_power`). The slices' trees and
-  gates now draw about 1.0 mW at idle (4.68 mW on T37); the top's tree,
-  283 buffers up to its 302 leaf gates, draws 2.63 mW and is the rest of
-  the gap (run record 23, section 6). Branch gates over the top's units,
-  the remaining candidate, were dropped at review because their enables
-  would take port and cross-die terms and the top's registers would stand
-  at three depths (design review, findings D3 and D4).
-- Full load rose from 25.89 to 26.37 mW, against the bar of no rise. The
-  slices' trees draw 5.81 mW at load: the tree builder balances every
-  register to the storage rows behind two gates, so the slice's tree is
-  shorter but later and built of larger buffers (run record 23, section 3).
-- The slice's release run fails its mutants check: the locked bench
-  catches 25 of 30 (bar 26). The new gate instances moved mutant 4 of the
-  draw to the root gate's test enable, inverted, which holds the root gate
-  open and changes no output that the locked bench reads. The project's
-  gating bench (`tests/gating_tb.sv`) catches it, but an extra bench counts
-  in whole runs only. Sign-off's proof could not settle it, with four
-  times its patience too.
-- `make signoff` was not run as one command from a clean clone for release
-  1.4. For release 1.3 it was (154 minutes at 4 threads), and it stopped at
-  the idle power check after both levels had passed sign-off.
-- The top's cells, 39,870 on T42, still exceed release 1.3's bar of 38,000
-  (pending row `top_layout_cells`); they meet release 1.4's bar of 2% over
-  T38.
-- The top's drop on VSS fell from 1.49% (T38s) to 0.821% (T42s), at the
-  slices' supply pins now, because the chain table's SRAM clock buffers,
-  where it peaked, gave way to the SRAM gates. The grid itself was not
-  changed.
-- The slice's port registers spread 54.1 ps around their mean at the slow
-  corner in S29s (limit 55.6 ps), against less than 30 ps before: the
-  registers behind the row branch and beside the root gate come out of
-  the tree at different depths.
+- The slice's mutants check catches 24 of 30 (bar 26), 23 by the design's
+  bench alone (pending row `jdu_slice:mutants:all`), so neither level is
+  signed off: the slice's runs end SIGNOFF OPEN, and the top's levels
+  check is open on the slice's report. No input that the interface allows
+  shows any of the six survivors at the ports, and the row gives each
+  one's reason. Mutant 6 was caught before through the held flags, which
+  the lane-busy mend moved off the slot counts (run record 24, section 7).
+- A `LANE_BUSY` read that shares its request with a lane-enable send, as
+  after two `LANE_ENABLE` writes back to back, can read a disabled lane's
+  bit as 0 while a job binds to it, and the lane then takes the job's word
+  (design review, finding L1). The bench's `enable_race` run shows it at 3
+  of 120 entries (`make bench-rtl TEST=enable_race`), fails, and is not
+  among sign-off's runs. Release 1.4's RTL fails alike. It is not mended.
+- Idle power misses 15% of full load: 4.07 mW against 26.28 mW, 15.50%
+  (16.67% on release 1.4, 31.27% on release 1.3), 0.13 mW over the bar
+  (pending row `check_idle_power`). The top's tree draws 2.40 mW of it and
+  the slices' trees 0.84 mW (run record 24, section 6). Branch gates over
+  the top's units were dropped at review because their enables would take
+  port and cross-die terms and the top's registers would stand at three
+  depths (design review, findings D3 and D4).
+- Full load is 26.28 mW against release 1.4's bar of no rise over
+  25.89 mW.
+- The slice has 17,198 cells on S31 against release 1.4's bar of 16,701;
+  the bound-job counts add 764 cells in synthesis. The top's 40,030 meet
+  that bar and exceed release 1.3's bar of 38,000 (pending row
+  `top_layout_cells`).
+- `make signoff` as one command from a clean clone of `b0db9d2` rebuilt
+  S31 and T44 byte for byte (DEF and GDS), ended both whole runs SIGNOFF
+  OPEN as above with `runs/signoff.csv` unchanged, and stopped at the idle
+  power check, after 59 minutes at `THREADS=8` (run record 24).
+- The top's drop on VSS stands at 0.824% (T44s), at the slices' supply
+  pins, since the chain table's SRAM clock buffers gave way to the SRAM
+  gates in release 1.4 (1.49% on T38s). The grid itself was not changed.
 - The lane completion words miss hold before repair (median -16.8 ps on
   T38) because of their input budget of 0 ps against the mean arrival
   (run record 20), and carry most of the top's hold buffers.
@@ -161,12 +177,14 @@ were not done, not checked or found open.
   hardened block) and `record` in the whole runs (a run with `--record`
   writes its figures instead of comparing them; the release runs compare
   them).
-- The slice's five surviving mutants (run record 11) and the top's five
-  (run record 18, section 8) change no port behaviour that the interface
-  fixes. The top's mutant 92 changes only the order of completions of
-  different lanes, which the interface leaves free. The interface gives no
-  fairness bound between the lane groups of a completion pipe, so no test
-  of the interface can kill that mutant.
+- The top's survivors 5 and 27 and its control survivors 92 and 109 (run
+  record 18, section 8) change no port behaviour that the interface fixes.
+  Mutant 92 changes only the order of completions of different lanes,
+  which the interface leaves free, and the interface gives no fairness
+  bound between the lane groups of a completion pipe, so no test of the
+  interface can kill it. The top's survivor 8, which run record 18 took for
+  unreachable, is caught since the `stopped_lane` run lets a stopped lane
+  take one word at a time (run record 24, section 7).
 
 ## Using it
 
@@ -194,7 +212,9 @@ machine, and 11.5 minutes on a machine of 15 cores (run record 18), or 17
 beside a sign-off run (run record 19), and 18 minutes in a clean clone of
 commit `92c3034` beside the whole runs of release 1.3 (run record 21), and
 19 minutes in a clean clone of commit `425c8d7` beside the whole runs of
-its final layouts (run record 22). CI
+its final layouts (run record 22), and 10.5 minutes in a clean clone of
+commit `b0db9d2` beside the project's checks, with the slice's mutants
+open on their pending row (run record 24). CI
 runs `bash .ci/run`, which
 installs what the project uses and sets `TMPDIR=/tmp` and
 `QT_QPA_PLATFORM=offscreen` before `make ci`. Outside the project's own
@@ -216,8 +236,12 @@ with sign-off 6 and the checks 40. The release runs of both levels ran
 beside it. The runs of release 1.2 were made by `make signoff` in the same
 clone, which then redid only the views, the runs and the checks
 (run record 19). The runs of release 1.3 were made one target at a time
-in the project's own checkout (run records 21 and 22); `make signoff` was
-not run from a clean clone for it. Its final whole runs took 30 minutes
+in the project's own checkout (run records 21 and 22), and `make signoff`
+from a clean clone of `6b17656` later signed both levels off again in 154
+minutes at 4 threads (run record 23). From a clean clone of `b0db9d2` it
+rebuilt S31 and T44 byte for byte and took 59 minutes at `THREADS=8`,
+ending at the idle power check (run record 24). Release 1.3's final whole
+runs took 30 minutes
 (slice, 4 cores) and 41 minutes (top, 12 cores), and the checks 30. The
 slice's whole run must end before the top's starts: a top run started
 beside it found no slice report and failed power, IR and levels (run
@@ -241,6 +265,7 @@ below. A target builds whatever earlier results it needs.
 | `make views-liberty-spread` | the slice's flow views, on the router's parasitics, compared arc by arc with its hand-off views |
 | `make early` | the early sign-off of both levels, the slice on its placed DEF and the top on its netlist |
 | `make bench`, `make mutants` | the sign-off command's bench or mutant checks of both levels |
+| `make bench-rtl TEST=name` | one run of the bench on the RTL in the simulator, for runs that sign-off does not make (`enable_race`) |
 | `make checks` | the project's own checks on the placed levels, after `make place` |
 | `make checks CHECKS_STAGE=final` | the project's own checks on the routed levels, read with the extraction of each level's whole sign-off run |
 | `make power-classes CHECKS_STAGE=final` | the flat power of the load window by level, cell class and flavour, or of the idle window with `POWER_WINDOW=idle` |
@@ -248,6 +273,12 @@ below. A target builds whatever earlier results it needs.
 | `make images` | the routed pictures and the floorplan picture in `doc/images` |
 | `make sources` | the top's feed points under the bumps (`signoff/jdu_top.sources.toml`) |
 | `make model` | the two protocol models in `build/model` (outside CI) |
+
+The equivalence targets against release 1.3's RTL (`make equiv-rtl-jdu_slice`
+and `make equiv-rtl-jdu_top`, in `tools/`) serve at commit `2b80f29`, where
+they proved release 1.4's netlists equal with gates read as enables. At
+later commits they report the lane-busy change, as they must, and they
+stay outside the build and CI.
 
 The final checks read `build/signoff/jdu_slice` and `build/signoff/jdu_top`.
 Each must hold a whole sign-off run that read the present final DEF, so a
