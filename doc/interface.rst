@@ -358,7 +358,8 @@ a two-flop synchronizer, so an edge within its setup window may be counted or
 not. An access that begins while the configuration is being sent to the core
 (after a write of ``CTRL`` or ``LANE_ENABLE``, or after either reset) waits
 for that send, so its snapshot, and the clear of an ``ERROR`` write, come up
-to two ``apb_pclk`` cycles later.
+to two ``apb_pclk`` cycles later, and up to three for an access begun before
+the third ``apb_pclk`` edge after ``apb_presetn`` rises.
 
 Bit L of ``LANE_BUSY`` changes at the ``core_clk`` rising edge given in the
 table below, counted from the edge of the port transfer. The counts hold for a

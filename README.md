@@ -48,17 +48,11 @@ The top's release run passes with 32 checks; the slice's release run
 fails its mutants check, at 25 of 30 by the locked bench alone (open
 items).
 
-Since release 1.4 a lane's `LANE_BUSY` bit stays set until the slice has
-applied the retire of the lane's last job (run record 24). Each slice
-counts the jobs bound to each lane, and the top's count of words out on
-the lane, which fell at every completion transfer, is gone, so the
-out-of-service procedure no longer lets a job of a finishing flow onto a
-lane that reads idle. The documents now state what the design does where
-they did not. On layouts S31 and T44, built from commit `2e5889e`, both
-whole runs end SIGNOFF OPEN: the slice's mutants check catches 24 of 30
-against 26 (pending row), and the top's levels check is open on the
-slice's report. Every other check of both levels passes. Idle power is
-15.50% of full load, 0.13 mW short of 15%.
+On layouts S31 and T44, built from commit `2e5889e`, both whole runs end
+SIGNOFF OPEN: the slice's mutants check catches 24 of 30 against 26
+(pending row), and the top's levels check is open on the slice's report.
+Every other check of both levels passes. Idle power is 15.50% of full
+load, 0.13 mW short of 15%.
 
 ## Targets and results
 
