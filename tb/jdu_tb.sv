@@ -2142,6 +2142,142 @@ module jdu_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // A LANE_BUSY read right behind lane-enable writes
+  // --------------------------------------------------------------------------
+  // Interface, section 4: a read after a write of LANE_ENABLE sees the new
+  // configuration applied; section 6: bit L is set while a job is bound to
+  // lane L. Only lane L is enabled, and the lanes take every word and hold
+  // their completions. On the APB, with no idle cycle: with two writes,
+  // LANE_ENABLE = L (the value it holds) and then M; with one, M alone;
+  // then a read of LANE_BUSY. One one-stage job of a new flow is taken at
+  // core edge t, counted from the first core edge after the first write's
+  // access-phase edge, for every t from -20 to 160. A job on L holds its
+  // completion, so one whose word is issued on L after the read has begun
+  // is bound there at the read's snapshot, and bit L must read 1.
+  localparam int SWAP_LANE    = 6;
+  localparam int SWAP_OTHER   = 9;
+  localparam int SWAP_T_FIRST = -20;
+  localparam int SWAP_T_LAST  = 160;
+
+  int swap_trials;
+
+  // One trial. ed carries the bench's measured offset from one trial to
+  // the next: t = ingress - lead + ed, in core edges from the fork.
+  task automatic swap_trial(input int writes, input int t_target, inout int ed,
+                            output int t_seen, inout int on_lane, inout int faults);
+    localparam int LEAD = 27;
+    logic [14:0]  op;
+    logic [31:0]  busy;
+    longint       access_edge;
+    int           ingress_at;
+    int           words_before;
+    int           words_after;
+    int           jn;
+
+    t_seen = SWAP_T_LAST + 1;
+    swap_trials++;
+    lane_hold <= 16'hFFFF;
+    set_lanes(16'h1 << SWAP_LANE);
+    lanes_allowed = (16'h1 << SWAP_LANE) | (16'h1 << SWAP_OTHER);
+    ingress_at = LEAD + t_target - ed;
+    if (ingress_at < 0)
+      ingress_at = 0;
+    words_before = 0;
+
+    @(posedge apb_pclk);
+    #(APB_DRIVE);
+    fork
+      begin
+        @(posedge apb_pclk);
+        #(APB_DRIVE);
+        if (writes == 2)
+          reg_write(REG_LANE_ENABLE, 32'h1 << SWAP_LANE);
+        reg_write(REG_LANE_ENABLE, 32'h1 << SWAP_OTHER);
+        words_before = lane_issue_count[SWAP_LANE];
+        reg_read(REG_LANE_BUSY, busy);
+      end
+      begin
+        realtime access_rise;
+        do
+          @(posedge apb_pclk);
+        while (apb_psel !== 1'b1 || apb_penable !== 1'b1);
+        access_rise = $realtime;
+        @(posedge core_clk);
+        if ($realtime == access_rise)
+          @(posedge core_clk);
+        #(core_period / 4.0);
+        access_edge = cycle;
+      end
+      begin
+        repeat (ingress_at) @(posedge core_clk);
+        op = push_job(flow_of(swap_trials % SLICES, 140 + swap_trials / SLICES % 40,
+                              300 + swap_trials), 1, 1'b0);
+      end
+    join
+    wait_issued(op, 400);
+    wait_cycles(4);
+    words_after = lane_issue_count[SWAP_LANE] - words_before;
+    lane_hold <= '0;
+    wait_idle(600);
+
+    jn = job_of(op);
+    if (jn < 0 || !u_model.jobs[jn].final_seen) begin
+      fail($sformatf("enable race, %0d write(s): the job with op %h did not complete",
+                     writes, op));
+      return;
+    end
+    t_seen = int'(u_model.jobs[jn].t_in - access_edge);
+    ed     = t_seen - ingress_at + LEAD;
+    if (u_model.jobs[jn].lane == SWAP_LANE)
+      on_lane++;
+    if (busy[SWAP_LANE] === 1'b0 && words_after != 0) begin
+      faults++;
+      fail($sformatf("enable race, %0d write(s), t = %0d: LANE_BUSY bit %0d read 0, and the lane then took %0d word(s)",
+                     writes, t_seen, SWAP_LANE, words_after));
+    end
+  endtask
+
+  task automatic enable_race_sweep(input int writes);
+    localparam int T_COUNT = SWAP_T_LAST - SWAP_T_FIRST + 1;
+    bit  covered[T_COUNT];
+    int  ed;
+    int  t_seen;
+    int  tries;
+    int  missing;
+    int  on_lane;
+    int  faults;
+    int  first_trial;
+
+    ed          = 0;
+    on_lane     = 0;
+    faults      = 0;
+    first_trial = swap_trials;
+    foreach (covered[i])
+      covered[i] = 1'b0;
+    for (int t = SWAP_T_FIRST; t <= SWAP_T_LAST; t++) begin
+      tries = 0;
+      while (!covered[t - SWAP_T_FIRST] && tries < 4) begin
+        swap_trial(writes, t, ed, t_seen, on_lane, faults);
+        if (t_seen >= SWAP_T_FIRST && t_seen <= SWAP_T_LAST)
+          covered[t_seen - SWAP_T_FIRST] = 1'b1;
+        tries++;
+      end
+    end
+    set_lanes(16'hFFFF);
+
+    missing = 0;
+    foreach (covered[i])
+      if (!covered[i])
+        missing++;
+    $display("enable race, %0d write(s): %0d trials, %0d of %0d edges met, %0d jobs on lane %0d, %0d issued there after a read of 0",
+             writes, swap_trials - first_trial, T_COUNT - missing, T_COUNT, on_lane,
+             SWAP_LANE, faults);
+    if (missing != 0)
+      fail($sformatf("enable race, %0d write(s): the sweep missed %0d ingress edges",
+                     writes, missing));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
   task automatic run_apb();
@@ -2284,6 +2420,10 @@ module jdu_tb;
     // LANE_BUSY while a lane is taken out of service, and after strays
     run_lane_service();
 
+    // LANE_BUSY read right behind one or two lane-enable writes
+    enable_race_sweep(2);
+    enable_race_sweep(1);
+
     fill_handles(8);
     check_counters();
   endtask
@@ -2307,6 +2447,7 @@ module jdu_tb;
       inject_word[l] = '0;
     next_id        = 0;
     next_requester = 16'h0;
+    swap_trials    = 0;
 
     if (!$value$plusargs("test=%s", test))
       test = "latency";
@@ -2324,7 +2465,7 @@ module jdu_tb;
       "rate", "peak", "random", "workload":                 watchdog_cycles = 40000;
       "stopped_lane":                                       watchdog_cycles = 60000;
       "errors":                                             watchdog_cycles = 40000;
-      "apb":                                                watchdog_cycles = 80000;
+      "apb":                                                watchdog_cycles = 240000;
       "enable_race":                                        watchdog_cycles = 200000;
       default:                                              watchdog_cycles = 25000;
     endcase
@@ -2357,7 +2498,11 @@ module jdu_tb;
       "order":        run_order();
       "random":       run_random();
       "apb":          run_apb();
-      "enable_race":  run_enable_race();
+      "enable_race":  begin
+                        run_enable_race();
+                        enable_race_sweep(2);
+                        enable_race_sweep(1);
+                      end
       default:        fail($sformatf("unknown run %s", test));
     endcase
 
