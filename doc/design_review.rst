@@ -350,12 +350,12 @@ the rest. The findings are listed below.
 ===== ================================== ======== ====================================== ============================
 Item  Failing case                       Severity Fix                                    Covered by
 ===== ================================== ======== ====================================== ============================
-L1    Two ``LANE_ENABLE`` writes back to serious  Open. The change neither made nor      ``enable_race`` (fails; not
-      back and a ``LANE_BUSY`` read: the          mended it (release 1.4's RTL fails     a sign-off run)
-      read shares the second write's              alike). A snapshot taken three edges
-      request, and its snapshot misses a          after an apply that changes the lanes,
-      job bound to the disabled lane in           with the acknowledge held until then,
-      the three edges around the apply.           would close it.
+L1    Two ``LANE_ENABLE`` writes back to serious  Closed. After an apply that clears a   apb run: the enable-race
+      back and a ``LANE_BUSY`` read: the          lane's enable, the core captures the   sweeps, two writes and one,
+      read shares the second write's              status and acknowledges three edges    181 ingress edges each;
+      request, and its snapshot misses a          later (``jdu_regs``, specification     ``enable_race``
+      job bound to the disabled lane in           section 6.5).
+      the three edges around the apply.
       The lane then issues the job's
       word after its bit read 0.
 L2    A tag returned twice is accepted   minor    No RTL change: the input breaks the    reading of section 6

@@ -359,7 +359,9 @@ not. An access that begins while the configuration is being sent to the core
 (after a write of ``CTRL`` or ``LANE_ENABLE``, or after either reset) waits
 for that send, so its snapshot, and the clear of an ``ERROR`` write, come up
 to two ``apb_pclk`` cycles later, and up to three for an access begun before
-the third ``apb_pclk`` edge after ``apb_presetn`` rises.
+the third ``apb_pclk`` edge after ``apb_presetn`` rises; a snapshot taken
+with a send that clears a lane's enable comes three ``core_clk`` edges later
+again.
 
 Bit L of ``LANE_BUSY`` changes at the ``core_clk`` rising edge given in the
 table below, counted from the edge of the port transfer. The counts hold for a

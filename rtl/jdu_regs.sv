@@ -252,14 +252,26 @@ module jdu_regs
   // --------------------------------------------------------------------------
   // A request is taken only after the request line has been seen low since
   // the reset, so that a toggle from before the reset is not served.
-  logic  core_handshake_rst_n;
-  logic  request_seen;
-  logic  armed;
-  logic  applying;
-  logic  apply;
+  //
+  // The status is captured, and the request acknowledged, one edge after
+  // the apply. An apply that takes a lane out of service waits three edges
+  // more, so that a job that a slice binds to the lane under the earlier
+  // enables shows in lane_busy: the slice's copy of the enables, its held
+  // flags and the lane's busy register each take one edge.
+  localparam logic [1:0] SETTLE_EDGES = 2'd3;
+
+  logic        core_handshake_rst_n;
+  logic        request_seen;
+  logic        armed;
+  logic        applied;
+  logic        dropping;
+  logic [1:0]  settle;
+  logic        capture;
+  logic        apply;
 
   assign core_handshake_rst_n = core_rst_n & apb_rst_core_n;
-  assign apply                = armed & (request_seen != acknowledge) & !applying;
+  assign apply                = armed & (request_seen != acknowledge) & !applied & (settle == 2'd0);
+  assign capture              = (applied & !dropping) | (settle == 2'd1);
   assign error_clear          = apply ? {request_data.clear_reject, 2'd0, request_data.clear_drop} : 8'd0;
 
   jdu_bit_sync u_request_sync (
@@ -271,12 +283,22 @@ module jdu_regs
   always_ff @(posedge core_clk) begin
     if (!core_handshake_rst_n) begin
       armed       <= 1'b0;
-      applying    <= 1'b0;
+      applied     <= 1'b0;
+      dropping    <= 1'b0;
+      settle      <= 2'd0;
       acknowledge <= 1'b0;
     end else begin
-      armed    <= armed | !request_seen;
-      applying <= apply;
-      if (applying) begin
+      armed   <= armed | !request_seen;
+      applied <= apply;
+      if (apply) begin
+        dropping <= (lanes_applied & ~request_data.lanes) != '0;
+      end
+      if (applied && dropping) begin
+        settle <= SETTLE_EDGES;
+      end else if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
+      end
+      if (capture) begin
         acknowledge <= request_seen;
       end
     end
@@ -298,14 +320,14 @@ module jdu_regs
   // --------------------------------------------------------------------------
   // Status snapshot
   // --------------------------------------------------------------------------
-  // Captured one cycle after the apply, so that it shows the new
-  // configuration and the cleared errors.
+  // Captured with the acknowledge, so that it shows the new configuration
+  // and the cleared errors.
   logic [4:0] snapshot_clk;
 
   for (genvar part = 0; part < 5; part++) begin : g_snapshot_gate
     jdu_clock_gate u_snapshot_gate (
       .clk         (core_clk),
-      .enable      (applying),
+      .enable      (capture),
       .test_enable (scan_en),
       .gated_clk   (snapshot_clk[part])
     );

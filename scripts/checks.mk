@@ -293,8 +293,7 @@ check-idle-power: $(CHECKS_DIR)/power_load.log $(CHECKS_DIR)/power_idle.log $(CH
 # ----------------------------------------------------------------------------
 # One bench run on the RTL (make bench-rtl TEST=name)
 # ----------------------------------------------------------------------------
-# For runs that sign-off does not make, such as enable_race, which fails on
-# the current RTL.
+# For runs that sign-off does not make, such as enable_race.
 TEST        ?= latency
 BENCH_FILES  = $(shell python3 -c 'import json; d = json.load(open("designs/jdu_top.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 

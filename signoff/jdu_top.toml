@@ -87,7 +87,7 @@ reason = "the toggles of the one request and acknowledge handshake, each through
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.request_data"]
-to     = ["u_cpl_path.free_error", "u_cpl_path.reject_error", "u_cpl_path.stage_error", "u_regs.enable_applied", "u_regs.lanes_applied"]
+to     = ["u_cpl_path.free_error", "u_cpl_path.reject_error", "u_cpl_path.stage_error", "u_regs.enable_applied", "u_regs.lanes_applied", "u_regs.dropping"]
 reason = "configuration and error clear, held by the APB side until the acknowledge returns and loaded by the core on the synchronized request"
 
 [[crossing]]

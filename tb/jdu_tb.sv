@@ -2084,9 +2084,9 @@ module jdu_tb;
   // Two LANE_ENABLE writes back to back leave the second send pending, so
   // the LANE_BUSY read behind them reaches the core in the same request. A
   // job enters d cycles into the writes. Bit L must not read 0 with L
-  // disabled while a word is still to be issued on L. Sign-off does not run
-  // this test: it fails on the current RTL, which takes the snapshot one
-  // edge after the new enables are applied.
+  // disabled while a word is still to be issued on L. The enable_race run,
+  // which sign-off does not make, takes these entries and then the two
+  // sweeps of the apb run below.
   localparam int RACE_LANE  = 6;
   localparam int RACE_OTHER = 9;
 
