@@ -1755,22 +1755,26 @@ module jdu_tb;
     longint      counted;
     fork
       reg_read(address, value);
-      begin
-        realtime access_rise;
-        do
-          @(posedge apb_pclk);
-        while (apb_psel !== 1'b1 || apb_penable !== 1'b1);
-        access_rise = $realtime;
-        @(posedge core_clk);
-        if ($realtime == access_rise)
-          @(posedge core_clk);
-        repeat (2) @(posedge core_clk);
-        #(core_period / 4.0);
-        counted = cycle;
-      end
+      edges_after_access(3, counted);
     join
     data       = value;
     state_edge = counted;
+  endtask
+
+  // The number of the core edge given by count, from the first apb_pclk
+  // edge of the next access phase, counted as above.
+  task automatic edges_after_access(input int count, output longint edge_number);
+    realtime access_rise;
+    do
+      @(posedge apb_pclk);
+    while (apb_psel !== 1'b1 || apb_penable !== 1'b1);
+    access_rise = $realtime;
+    @(posedge core_clk);
+    if ($realtime == access_rise)
+      @(posedge core_clk);
+    repeat (count - 1) @(posedge core_clk);
+    #(core_period / 4.0);
+    edge_number = cycle;
   endtask
 
   // One read of LANE_BUSY with the transfer of a job, or of its final
@@ -2196,18 +2200,7 @@ module jdu_tb;
         words_before = lane_issue_count[SWAP_LANE];
         reg_read(REG_LANE_BUSY, busy);
       end
-      begin
-        realtime access_rise;
-        do
-          @(posedge apb_pclk);
-        while (apb_psel !== 1'b1 || apb_penable !== 1'b1);
-        access_rise = $realtime;
-        @(posedge core_clk);
-        if ($realtime == access_rise)
-          @(posedge core_clk);
-        #(core_period / 4.0);
-        access_edge = cycle;
-      end
+      edges_after_access(1, access_edge);
       begin
         repeat (ingress_at) @(posedge core_clk);
         op = push_job(flow_of(swap_trials % SLICES, 140 + swap_trials / SLICES % 40,
