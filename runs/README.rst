@@ -92,6 +92,9 @@ S31     slice     final        +13.1    0      +10.9  n/a       0     3,557    `
 T44     top       final        +5.1     0      +15.2  n/a       0     5,997    ``24_lane_busy.rst``
 S31s    slice     sign-off     +18.6    0      +10.7  n/a       0     3,571    ``24_lane_busy.rst``
 T44s    top       sign-off     +17.3    0      +10.9  n/a       0     6,024    ``24_lane_busy.rst``
+T45     top       final        +8.4     0      +14.3  n/a       0     5,886    ``25_lane_drop_capture.rst``
+S31s2   slice     sign-off     +18.6    0      +10.7  n/a       0     3,571    ``25_lane_drop_capture.rst``
+T45s    top       sign-off     +17.8    0      +13.0  n/a       0     5,912    ``25_lane_drop_capture.rst``
 ======= ========= ============ ======== ====== ====== ========= ===== ======== ==========================
 
 From the clock tree on, setup is read in function mode (``scan_en`` held

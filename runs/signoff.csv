@@ -25,16 +25,16 @@ jdu_top,bench_load_end_ns,4012
 jdu_top,bench_load_start_ns,246
 jdu_top,bench_peak_issues_per_kcycle,2000
 jdu_top,bench_slice_ops_per_kcycle,1000
-jdu_top,cell_area_um2,6023.57
+jdu_top,cell_area_um2,5912.47
 jdu_top,core_area_um2,63030.1
 jdu_top,die_area_um2,64316.9
-jdu_top,excepted_endpoints,252
+jdu_top,excepted_endpoints,256
 jdu_top,exceptions,8
-jdu_top,hold_slack_ns,0.010896
+jdu_top,hold_slack_ns,0.013032
 jdu_top,max_delays_ns,1.111
 jdu_top,period_ns,1.111
-jdu_top,power_mw,100.52
-jdu_top,setup_slack_ns,0.017298
-jdu_top,synth_cells,26718
-jdu_top,timed_endpoints,35664
-jdu_top,wire_length_um,1.03319e+06
+jdu_top,power_mw,100.107
+jdu_top,setup_slack_ns,0.017796
+jdu_top,synth_cells,26981
+jdu_top,timed_endpoints,35676
+jdu_top,wire_length_um,959997

@@ -48,47 +48,47 @@ The top's release run passes with 32 checks; the slice's release run
 fails its mutants check, at 25 of 30 by the locked bench alone (open
 items).
 
-On layouts S31 and T44, built from commit `2e5889e`, both whole runs end
+On layouts S31 and T45, built from commit `1a19e2b`, both whole runs end
 SIGNOFF OPEN: the slice's mutants check catches 24 of 30 against 26
 (pending row), and the top's levels check is open on the slice's report.
-Every other check of both levels passes. Idle power is 15.50% of full
-load, 0.13 mW short of 15%.
+Every other check of both levels passes, and so does every check of the
+project's own, idle power included (14.73% of full load).
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
 figure and the run that made it, for release 1.3 (layouts S25 and T38,
-built from commit `62489be`) and for the current layouts S31 and T44,
-built from commit `2e5889e`. Release 1.4's layouts S29 and T42 are given
+built from commit `62489be`) and for the current layouts S31 and T45,
+built from commit `1a19e2b` (S31's inputs are those of `2e5889e`). Release 1.4's layouts S29 and T42 are given
 in run record 23. Run records are in `runs/`, and `runs/signoff.csv`
 holds the figures of the latest whole sign-off runs of both levels
-(`--record`), now S31s and T44s. The project's own checks
+(`--record`), now S31s2 and T45s. The project's own checks
 were run by `make checks CHECKS_STAGE=final`, read with the extraction of
 the whole runs of the same layouts.
 
-| Target | Limit | Release 1.3 | S31 and T44 | Run |
+| Target | Limit | Release 1.3 | S31 and T45 | Run |
 |---|---|---|---|---|
 | Latency, ingress transfer to stage-0 transfer on a ready lane (offered at 9) | at most 11 cycles | 10 | 10 | bench `latency` |
 | Slice rate | at least 1,000 ops per 1,000 cycles | 1,000 | 1,000 | bench `rate` |
 | Peak issue rate | at least 2,000 words per 1,000 cycles | 2,000 | 2,000 | bench `peak` |
-| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | slice 100% and 99.4%, top 100% and 99.74% | whole runs |
+| Coverage | 90% of lines and branches | slice 100% and 99.4%, top 100% and 99.75% | slice 100% and 99.4%, top 100% and 99.75% | whole runs |
 | Mutants | 26 of 30 | slice 26, top 27 | slice 24 (23 by the design's bench alone), FAIL, top 28 | whole runs |
-| Setup and hold, slice, all corners and modes | slack at least 0 | +16.8 ps, +13.5 ps | +18.6 ps, +10.7 ps | S25s, S31s |
-| Setup and hold, top, all corners and modes | slack at least 0 | +19.0 ps, +12.4 ps | +17.3 ps, +10.9 ps | T38s, T44s |
-| Setup and hold, flat through both levels | slack at least 0 | +16.8 ps, +12.4 ps, gate enables +52.0 ps | +30.0 ps (slow), +10.7 ps (fast), gate enables +21.0 ps (slow) | `make checks` |
-| Skew, insertion delay, flat, slow corner | 100 ps, 595 ps | 74.9 ps, 458.3 ps | 46.2 ps, 446.7 ps | `make checks` |
-| Port-register spread, flat, slow corner | 55.6 ps (5% of the period) | 38.3 ps | 22.4 ps | `make checks` |
-| Static IR drop, slice share | 0.5% | 0.371% VDD, 0.342% VSS | 0.211% VDD, 0.227% VSS | S25s, S31s |
-| Static IR drop, top share | 1.5% | 1.23% VDD, 1.49% VSS | 0.716% VDD, 0.824% VSS (5.0 and 5.8 mV) | T38s, T44s |
-| Idle standard-cell power | at most 15% of full load | 31.27% (8.09 against 25.89 mW), FAIL | 15.50% (4.07 against 26.28 mW), FAIL | `make checks` |
-| Sign-off power, typical corner, load window | | slice 28.7 mW, top 173.8 mW | slice 16.8 mW, top 100.5 mW | whole runs |
+| Setup and hold, slice, all corners and modes | slack at least 0 | +16.8 ps, +13.5 ps | +18.6 ps, +10.7 ps | S25s, S31s2 |
+| Setup and hold, top, all corners and modes | slack at least 0 | +19.0 ps, +12.4 ps | +17.8 ps, +13.0 ps | T38s, T45s |
+| Setup and hold, flat through both levels | slack at least 0 | +16.8 ps, +12.4 ps, gate enables +52.0 ps | +25.9 ps (slow), +8.2 ps (fast), gate enables +23.0 ps (slow) | `make checks` |
+| Skew, insertion delay, flat, slow corner | 100 ps, 595 ps | 74.9 ps, 458.3 ps | 70.2 ps, 452.2 ps | `make checks` |
+| Port-register spread, flat, slow corner | 55.6 ps (5% of the period) | 38.3 ps | 34.2 ps | `make checks` |
+| Static IR drop, slice share | 0.5% | 0.371% VDD, 0.342% VSS | 0.211% VDD, 0.227% VSS | S25s, S31s2 |
+| Static IR drop, top share | 1.5% | 1.23% VDD, 1.49% VSS | 0.715% VDD, 0.823% VSS (5.0 and 5.8 mV) | T38s, T45s |
+| Idle standard-cell power | at most 15% of full load | 31.27% (8.09 against 25.89 mW), FAIL | 14.73% (3.81 against 25.88 mW) | `make checks` |
+| Sign-off power, typical corner, load window | | slice 28.7 mW, top 173.8 mW | slice 16.8 mW, top 100.1 mW | whole runs |
 | Slice outline | at most 9,750 um2 | 91.3 um by 91.3 um, 8,328 um2 | 91.3 um by 93.4 um, 8,525 um2 | whole runs |
 | Top outline | at most 71,100 um2 | 457.2 um by 138.5 um, 63,329 um2 | 457.2 um by 140.7 um, 64,317 um2 | whole runs |
-| Clock latency at the ports, sign-off, slow corner | | slice 169.8 ps, top 439.6 ps | slice 164.5 ps, top 430.2 ps | whole runs |
+| Clock latency at the ports, sign-off, slow corner | | slice 169.8 ps, top 439.6 ps | slice 164.5 ps, top 422.7 ps | whole runs |
 | Slice utilization | 52% at the floorplan, within 1 point | 52.01% | 51.93% | `make checks` |
 | Slice size | about 24,000 cells | 13,782 synthesized, 16,374 in the layout | 14,555 synthesized, 17,198 in the layout | whole runs |
-| Top's own size | planned 28,000 synthesized | 27,985 synthesized, 40,444 in the layout | 26,718 synthesized, 40,030 in the layout | whole runs |
-| SLVT share | at most 25% per level | 3.13% slice, 5.41% top | 2.36% slice, 6.37% top | `make checks` |
+| Top's own size | planned 28,000 synthesized | 27,985 synthesized, 40,444 in the layout | 26,981 synthesized, 38,736 in the layout | whole runs |
+| SLVT share | at most 25% per level | 3.13% slice, 5.41% top | 2.36% slice, 4.00% top | `make checks` |
 | Withdrawn 128x64 macro | none | none | none | `make synth`, fault `withdrawn_sram` |
 
 The slice's size stays with `QUEUE_DEPTH` at its largest value, 8. The
@@ -98,23 +98,23 @@ macros aside (`scripts/cell_growth.py`). The slice's cell bar moves: the
 bound-job counts add 764 cells in synthesis, 128 of them registers, and S31
 has 17,198 cells against 16,701.
 
-| Bar of release 1.4 | Release 1.3 | S31 and T44 | Met |
+| Bar of release 1.4 | Release 1.3 | S31 and T45 | Met |
 |---|---|---|---|
-| Idle power at most 15% of full load | 31.27% | 15.50% | no |
-| Full load no higher than 25.89 mW | 25.89 mW | 26.28 mW | no |
-| Flat insertion at most 595 ps, skew at most 100 ps, port spread at most 55.6 ps | 458.3, 74.9, 38.3 ps | 446.7, 46.2, 22.4 ps | yes |
-| Flat setup, hold and gate-enable slack at least 0 at both corners | met | setup +30.0, hold +10.7, enables +21.0 ps (worst of both corners) | yes |
-| SIGNOFF PASS in whole and release runs | both levels | whole runs S31s and T44s end OPEN (the slice's mutants); no release run | no |
-| Sign-off power no higher than 28.7 mW (slice) and 173.8 mW (top) | 28.7, 173.8 mW | 16.8, 100.5 mW | yes |
-| Top's drop on VSS at most 1.4% | 1.49% | 0.824% | yes |
-| Cells at most 2% over 16,374 and 40,444 | 16,374, 40,444 | 17,198, 40,030 | slice no, top yes |
-| Top hold buffers at most 2,800 | 2,513 | 1,445 | yes |
+| Idle power at most 15% of full load | 31.27% | 14.73% | yes |
+| Full load no higher than 25.89 mW | 25.89 mW | 25.88 mW | yes |
+| Flat insertion at most 595 ps, skew at most 100 ps, port spread at most 55.6 ps | 458.3, 74.9, 38.3 ps | 452.2, 70.2, 34.2 ps | yes |
+| Flat setup, hold and gate-enable slack at least 0 at both corners | met | setup +25.9, hold +8.2, enables +23.0 ps (worst of both corners) | yes |
+| SIGNOFF PASS in whole and release runs | both levels | whole runs S31s2 and T45s end OPEN (the slice's mutants); no release run | no |
+| Sign-off power no higher than 28.7 mW (slice) and 173.8 mW (top) | 28.7, 173.8 mW | 16.8, 100.1 mW | yes |
+| Top's drop on VSS at most 1.4% | 1.49% | 0.823% | yes |
+| Cells at most 2% over 16,374 and 40,444 | 16,374, 40,444 | 17,198, 38,736 | slice no, top yes |
+| Top hold buffers at most 2,800 | 2,513 | 2,157 | yes |
 | Latency 10 cycles, slice rate 1,000, peak 2,000 | met | met | yes |
 | `make signoff` as one command from a clean clone | not run | both levels OPEN, stopped at idle power, 59 minutes | no |
 
 ## Open items
 
-`signoff/pending` holds the slice's mutants and two rows of the project's
+`signoff/pending` holds the slice's mutants and one row of the project's
 own, and the following were not done, not checked or found open.
 
 - The slice's mutants check catches 24 of 30 (bar 26), 23 by the design's
@@ -124,30 +124,20 @@ own, and the following were not done, not checked or found open.
   shows any of the six survivors at the ports, and the row gives each
   one's reason. Mutant 6 was caught before through the held flags, which
   the lane-busy mend moved off the slot counts (run record 24, section 7).
-- A `LANE_BUSY` read that shares its request with a lane-enable send, as
-  after two `LANE_ENABLE` writes back to back, can read a disabled lane's
-  bit as 0 while a job binds to it, and the lane then takes the job's word
-  (design review, finding L1). The bench's `enable_race` run shows it at 3
-  of 120 entries (`make bench-rtl TEST=enable_race`), fails, and is not
-  among sign-off's runs. Release 1.4's RTL fails alike. It is not mended.
-- Idle power misses 15% of full load: 4.07 mW against 26.28 mW, 15.50%
-  (16.67% on release 1.4, 31.27% on release 1.3), 0.13 mW over the bar
-  (pending row `check_idle_power`). The top's tree draws 2.40 mW of it and
-  the slices' trees 0.84 mW (run record 24, section 6). Branch gates over
-  the top's units were dropped at review because their enables would take
-  port and cross-die terms and the top's registers would stand at three
-  depths (design review, findings D3 and D4).
-- Full load is 26.28 mW against release 1.4's bar of no rise over
-  25.89 mW.
+- Idle power meets 15% of full load by 0.27 points (3.81 against
+  25.88 mW, 14.73%, T45; 15.50% on T44), and full load meets release
+  1.4's bar of 25.89 mW by 0.01 mW. Both moved with the top's clock tree
+  from one layout to the next, not with a change made for them (run
+  record 25, section 4).
 - The slice has 17,198 cells on S31 against release 1.4's bar of 16,701;
-  the bound-job counts add 764 cells in synthesis. The top's 40,030 meet
-  that bar and exceed release 1.3's bar of 38,000 (pending row
+  the bound-job counts add 764 cells in synthesis. The top's 38,736 on T45
+  meet that bar and exceed release 1.3's bar of 38,000 (pending row
   `top_layout_cells`).
 - `make signoff` as one command from a clean clone of `b0db9d2` rebuilt
   S31 and T44 byte for byte (DEF and GDS), ended both whole runs SIGNOFF
   OPEN as above with `runs/signoff.csv` unchanged, and stopped at the idle
   power check, after 59 minutes at `THREADS=8` (run record 24).
-- The top's drop on VSS stands at 0.824% (T44s), at the slices' supply
+- The top's drop on VSS stands at 0.823% (T45s), at the slices' supply
   pins, since the chain table's SRAM clock buffers gave way to the SRAM
   gates in release 1.4 (1.49% on T38s). The grid itself was not changed.
 - The lane completion words miss hold before repair (median -16.8 ps on
