@@ -345,11 +345,12 @@ core. A request carries the whole configuration and an error clear mask, both
 held until the acknowledge returns. The core applies them and captures its
 status into a holding register, which the APB side reads after the
 acknowledge. An apply that clears a lane's enable holds the capture and the
-acknowledge for three edges more, until a job that a slice bound to the
-lane under the earlier enables shows in ``LANE_BUSY``. Each crossing has a ``set_max_delay`` of one core period. Each
-domain also sees the other's reset through a synchronizer of its own, and the
-handshake flip-flops at both ends are reset by either reset. After either
-reset ends, the APB side sends the configuration again.
+acknowledge for three edges more, until a job that a slice bound to the lane
+under the earlier enables shows in ``LANE_BUSY``. Each crossing has a
+``set_max_delay`` of one core period. Each domain also sees the other's reset
+through a synchronizer of its own, and the handshake flip-flops at both ends
+are reset by either reset. After either reset ends, the APB side sends the
+configuration again.
 
 7 Latency
 =========
