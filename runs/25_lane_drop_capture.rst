@@ -162,6 +162,17 @@ mend was made for power, and the margins are thin (0.27 points of idle
 power, 0.01 mW of full load against release 1.4's bar of 25.89 mW). The
 check's pending row ``check_idle_power`` is gone, since the check passes.
 
+``bash .ci/run`` passed in a clean clone of ``86b5e8e`` with an empty
+``HOME`` and ``CI`` set, in 9.4 minutes beside the run below; the slice's
+function checks ended with the mutants open on their pending row. ``make
+signoff THREADS=8`` from another clean clone of ``86b5e8e`` rebuilt S31's
+and T45's DEF and GDS files byte for byte, ended the slice's whole run
+SIGNOFF OPEN (28 checks passed, ``lock`` not applicable without a locked
+copy beside the clone) and the top's SIGNOFF OPEN (29 passed), wrote
+``runs/signoff.csv`` unchanged, held the written SDCs within 0.5 ps, and
+passed every check of the project's own with the figures above, in 59
+minutes.
+
 5 Open
 ======
 

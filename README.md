@@ -110,7 +110,7 @@ has 17,198 cells against 16,701.
 | Cells at most 2% over 16,374 and 40,444 | 16,374, 40,444 | 17,198, 38,736 | slice no, top yes |
 | Top hold buffers at most 2,800 | 2,513 | 2,157 | yes |
 | Latency 10 cycles, slice rate 1,000, peak 2,000 | met | met | yes |
-| `make signoff` as one command from a clean clone | not run | both levels OPEN, stopped at idle power, 59 minutes | no |
+| `make signoff` as one command from a clean clone | not run | both levels OPEN, every own check passed, 59 minutes | no |
 
 ## Open items
 
@@ -133,10 +133,12 @@ own, and the following were not done, not checked or found open.
   the bound-job counts add 764 cells in synthesis. The top's 38,736 on T45
   meet that bar and exceed release 1.3's bar of 38,000 (pending row
   `top_layout_cells`).
-- `make signoff` as one command from a clean clone of `b0db9d2` rebuilt
-  S31 and T44 byte for byte (DEF and GDS), ended both whole runs SIGNOFF
-  OPEN as above with `runs/signoff.csv` unchanged, and stopped at the idle
-  power check, after 59 minutes at `THREADS=8` (run record 24).
+- `make signoff` as one command from a clean clone of `86b5e8e` rebuilt
+  S31 and T45 byte for byte (DEF and GDS), ended both whole runs SIGNOFF
+  OPEN as above with `runs/signoff.csv` unchanged, and passed every check
+  of the project's own, in 59 minutes at `THREADS=8` (run record 25); it
+  ends with success, but signs nothing off while the slice's mutants are
+  open.
 - The top's drop on VSS stands at 0.823% (T45s), at the slices' supply
   pins, since the chain table's SRAM clock buffers gave way to the SRAM
   gates in release 1.4 (1.49% on T38s). The grid itself was not changed.
@@ -198,7 +200,8 @@ commit `92c3034` beside the whole runs of release 1.3 (run record 21), and
 19 minutes in a clean clone of commit `425c8d7` beside the whole runs of
 its final layouts (run record 22), and 10.5 minutes in a clean clone of
 commit `b0db9d2` beside the project's checks, with the slice's mutants
-open on their pending row (run record 24). CI
+open on their pending row (run record 24), and 9.4 minutes in a clean
+clone of `86b5e8e` beside `make signoff` (run record 25). CI
 runs `bash .ci/run`, which
 installs what the project uses and sets `TMPDIR=/tmp` and
 `QT_QPA_PLATFORM=offscreen` before `make ci`. Outside the project's own
@@ -224,7 +227,9 @@ in the project's own checkout (run records 21 and 22), and `make signoff`
 from a clean clone of `6b17656` later signed both levels off again in 154
 minutes at 4 threads (run record 23). From a clean clone of `b0db9d2` it
 rebuilt S31 and T44 byte for byte and took 59 minutes at `THREADS=8`,
-ending at the idle power check (run record 24). Release 1.3's final whole
+ending at the idle power check (run record 24). From a clean clone of
+`86b5e8e` it rebuilt S31 and T45 byte for byte and ran to its end, every
+own check passed, in 59 minutes at `THREADS=8` (run record 25). Release 1.3's final whole
 runs took 30 minutes
 (slice, 4 cores) and 41 minutes (top, 12 cores), and the checks 30. The
 slice's whole run must end before the top's starts: a top run started
